@@ -1,0 +1,934 @@
+=========================
+Pinfish-CCU specification
+=========================
+
+The design
+==========
+
+Pinfish-CCU is the constant cache of one streaming multiprocessor. Each of the
+SM's four warp schedulers sends it decoded constant loads: a warp, one of 16
+bound constant bank slots, a 16-bit byte offset for each of 32 lanes and an
+active mask. The CCU returns every active lane's 32-bit word on a 1,024-bit
+operand bus. When all active lanes read one 32-byte line (a uniform load) the
+line is broadcast in one pass, exactly 6 cycles after the request handshake.
+The schedulers issue dependent instructions against that figure, and it must
+hold for every uniform load that hits, whatever else is in flight. Loads that touch
+several lines or miss are finished later by passes marked late.
+
+Each scheduler has its own quadrant partition with a 4 KB four-way L0. L0
+misses go to a shared 32 KB L1 in the central partition, which refills from
+the L2 crossbar over a 256-bit fill port. Configuration packets bind slots to
+a global base and size, start launch preloads and read registers. The top
+level decodes the packets, runs the preload sequencer and holds the pipeline
+flops between partitions. With one uniform load per cycle in each quadrant the
+CCU delivers 512 bytes of operands per cycle.
+
+The block is closed in ASAP7 at 1.0 GHz and then respun metal-only as
+revision B. What is seen at the ports and registers is specified in
+*Pinfish-CCU interface*. This document is the plan of the implementation.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 30
+
+   * - Level
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - ``ccu_quadrant``
+     - ``u_quadrant_0`` to ``u_quadrant_3``
+     - 23,000
+     - 2 x fakeram7_64x256 (L0 data), 1 x fakeram_32x46 (L0 tag)
+   * - ``ccu_central``
+     - ``u_central``
+     - 19,500
+     - 8 x fakeram_256x128 (L1 data), 4 x fakeram7_64x28 (L1 tag)
+   * - ``ccu_top``
+     - top
+     - 10,000
+     - the five partitions
+
+The central partition is the requirements' shared partition. Both partition
+modules are hardened once and placed as blocks, so 52,500 cells are unique and
+about 121,500 are placed, with 24 SRAM macros.
+
+Widths, opcodes and register addresses are in the package ``ccu_pkg``. Every
+SRAM sits behind a wrapper of our own (``ccu_sram_l0_data``,
+``ccu_sram_l0_tag``, ``ccu_sram_l1_data``, ``ccu_sram_l1_tag``) with ports
+``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. The testbench uses
+our own behavioural models of the four macros because fakeram7 macros ship no
+model and the fakeram models OR their writes.
+
+The central partition has one parameter, ``L1_BANKS``. Four banks are planned
+and two are accepted. It changes the bank mapping, the arbitration and the
+crossbar sources, not the macro count. The value is fixed after the first
+synthesis to the one whose cell count is nearest the estimate above, and the
+top instantiates ``ccu_central`` with no parameter override.
+
+Clocking and reset
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50
+
+   * - Item
+     - Value
+   * - Clock
+     - ``clk`` at every level, one domain, rising edge only, no generated
+       clocks
+   * - Mode ``func``
+     - ``clk`` at 1,000 ps, ``scan_enable`` held 0 by case analysis
+   * - Mode ``shift``
+     - ``clk`` at 10,000 ps (100 MHz scan clock), ``scan_enable`` held 1
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps, both modes
+   * - Corners
+     - SS 0.63 V 100 C for setup and hold, FF for hold, TT for power and drop
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the fakeram instances,
+       whose views are typical only
+
+The CCU clock is locked 1:1 to the L2 crossbar clock (1/32 of the 32 Gb/s
+GDDR7 pin rate), so the fill port is synchronous and the design has no
+clock-domain crossing. There are no latches besides the clock-gating cells
+that synthesis inserts.
+
+``rst_n`` is active low and synchronous. No flop has an asynchronous reset,
+because no ASAP7 scan flop has one. Only control flops are reset (valids,
+states, counters, pointers, credits and ready registers), and data flops are
+not. The top samples the port into ``rst_port_q`` beside the west pin, then
+into one ``rst_link_q`` flop for each partition and one for its own logic.
+Each partition registers its ``rst_n`` input once more before use, and the
+top's own logic uses a third flop of its own. Every part of the CCU therefore
+enters and leaves reset on the same edge, three edges after the port. The
+port-level rule, the minimum low time and the state after reset are given in
+*Pinfish-CCU interface*, section Reset.
+
+Every ready output is one register in the level that owns the port, and the
+same register decides acceptance. The top adds nothing to a ready but its port
+buffer, so what the port shows is what the logic takes. Each ready register
+also looks at its level's reset input ahead of the last reset flop, so it
+falls one edge before the rest of the logic enters reset. No port then takes
+a transfer while the logic behind it is in reset.
+
+The quadrant pipeline
+=====================
+
+A quadrant takes one load per cycle from its scheduler. Every accepted load
+occupies one slot of a fixed seven-stage pipeline, and its first line is
+looked up in the L0 at stage 3 whatever else is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 60
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - request
+     - handshake, and the input registers load at the end of the cycle with
+       no logic ahead of them
+   * - 1
+     - group
+     - per-lane line address ``{slot, offset[15:5]}`` and the 496-bit
+       pairwise line-equality matrix, registered
+   * - 2
+     - replay
+     - lowest pending lane (find-first-set on 32 bits), its line's lane mask
+       from the matrix row, pending mask cleared, and the L0 set
+       (``offset[9:5]`` of that lane) to the tag macro
+   * - 3
+     - tag
+     - tag word out of the macro, 4-way compare, hit way, and
+       ``{set, way[0]}`` to the data macro that ``way[1]`` selects
+   * - 4
+     - data
+     - data macro read into the 256-bit line register
+   * - 5
+     - select
+     - each lane in the pass's mask takes word ``offset[4:2]`` from the
+       line register into the operand register, and the other lanes take zero
+   * - 6
+     - deliver
+     - the operand register drives the port
+
+The replay loop in cycle 2 holds only the find-first-set, a 32-way AND-OR
+selection of one matrix row and the clear. The line comparisons are made a
+cycle earlier in the equality matrix to keep them out of the loop.
+
+L0 organisation
+---------------
+
+The L0 holds 32 sets of 4 ways of 32-byte lines (4 KB). The set is
+``offset[9:5]`` and the tag is ``{slot, offset[15:10]}`` (10 bits). One 46-bit
+tag word per set sits in the fakeram_32x46 macro. Way ``w`` occupies bits
+``[11w+10:11w]`` as a valid bit (``11w+10``) above its tag, and bits
+``[45:44]`` hold the victim pointer. Data macro 0 (fakeram7_64x256) holds ways
+0 and 1 and data macro 1 holds ways 2 and 3, both at address
+``{set, way[0]}``. All three macros are single-port, so each does one read or
+one write per cycle.
+
+On a fill the victim is the lowest invalid way, else the way that the pointer
+names, and the pointer becomes victim + 1 (mod 4). A line never occupies two
+ways of one set.
+
+The valid bits live in the tag macro. After reset and after every rebind the
+quadrant walks all 32 sets, writing a zero tag word (all ways invalid, pointer
+0) to one set per cycle, with its request port closed.
+
+Miss table and L1 link
+----------------------
+
+L0 misses enter an 8-entry miss table. Each entry holds a line (15 bits), its
+state and a 256-bit buffer for the returned line, and a miss on a line already
+in the table attaches to that entry. The quadrant sends at most one L1
+request per cycle, against 8 credits that the central partition returns one
+pulse at a time. The request tag is the miss entry index, and the response
+names the entry it answers. Responses come back in any order and have no
+back-pressure, so the quadrant takes one every cycle if need be.
+
+A returned line is written into the L0 by a fill that takes two free
+consecutive slots, because the tag macro is single-port. Pass A reads the
+set's tag word at stage 2, chooses the victim and writes the data macro at
+stage 3. Pass B, the slot behind it, writes the tag word. Pass A also delivers
+the line to the oldest eligible late entry that waits on it, loading the line
+register from the miss buffer instead of the data macro. Every L1 round trip
+therefore makes progress even if the set thrashes. Other waiters retry from
+the L0 afterwards.
+
+A pass whose tag read came before a fill write to the same set, and whose
+line then misses, retries. It never allocates a second copy of the line.
+
+The late path
+=============
+
+A load leaves the fixed pipeline when its first line misses the L0, or when
+its active lanes touch more than one line. Its remaining passes are late
+passes, each marked with ``opnd_late``. The load's final pass carries
+``opnd_last``.
+
+The late queue has 4 entries. Each holds the load's warp, slot, 32 offsets
+(bits 15:2), active mask, pending mask and age. Late work re-enters the
+pipeline at stage 1 in a free slot, and a slot is free exactly when
+``req_ready`` was 0 in the previous cycle. The decision uses the registered
+ready, never ``req_valid``. Each late pass serves one line of one entry, and
+only the oldest late entry of each warp may take passes. This keeps the late
+passes of one warp in acceptance order.
+
+The ready register is set for the next cycle when all of these hold:
+
+- the quadrant is out of reset and its L0 walk has finished,
+- ``hold`` is low,
+- no late work or L0 fill wants a slot,
+- the late queue can take every load in stages 1 to 3 plus the one that may
+  be accepted in this cycle.
+
+A stream of uniform hits never goes late, so ``req_ready`` stays 1 and one
+load is accepted every cycle. Loads already accepted keep their slots, so no
+late work can delay a fixed delivery. Four late entries cover the load that
+goes late at stage 3 and the three accepted behind it before the ready
+register can fall.
+
+The central partition and the L1
+================================
+
+Binding table
+-------------
+
+The binding table holds, for each of 16 slots, a bound bit, a 35-bit base
+line and a 12-bit size in lines (1 to 2,048). It is written only by the top
+through ``tbl_wr_*``, one write for each BIND or UNBIND, and every table write
+clears all L1 valid bits in the same cycle. The bound bits are control flops
+and are cleared by reset.
+
+Request queues
+--------------
+
+Each quadrant link ends in an 8-entry request queue that matches the
+quadrant's 8 credits. The queue is not a FIFO, and any entry whose bank is
+free may go. The bound and size check is made at the queue input beside the
+table. A lookup whose slot is unbound, or whose line index (``line[10:0]``)
+is at or beyond the slot's size, is marked zero. It returns an all-zero line
+and allocates nothing in the L1. The per-request unbound flag stays a real
+signal at the queue inputs, because revision B sets a status bit from it.
+
+The preload queue has 4 entries and returns credits to the top. Its lookups
+return nothing to any quadrant, and unbound or out-of-range preload lookups
+are dropped.
+
+L1 banks
+--------
+
+The L1 holds 1,024 lines of 32 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20
+
+   * - Field
+     - ``L1_BANKS`` = 4
+     - ``L1_BANKS`` = 2
+   * - Bank
+     - ``line[1:0]``
+     - ``line[0]``
+   * - Set
+     - ``line[7:2]``, 64 sets of 4 ways
+     - ``line[7:1]``, 128 sets of 4 ways
+   * - Tag
+     - ``line[14:8]``
+     - ``line[14:8]``
+   * - Macros per bank
+     - 1 tag, 2 data
+     - 2 tag, 4 data, ``set[6]`` selecting the pair
+
+A fakeram7_64x28 tag word holds the four 7-bit tags of one set (way ``w`` in
+bits ``[7w+6:7w]``). Each bank's two data macros hold the two halves of a line
+(bits 127:0 and 255:128) at address ``{set, way}``. The 1,024 valid bits and
+the 2-bit victim pointers are flops.
+
+Each bank runs a five-stage pipeline: pick, tag read, compare (with the data
+read on a hit), data out, and the crossbar register, which drives the link.
+In every cycle each bank picks one eligible entry from the four quadrant
+queues and the preload queue, rotating priority among the sources. A fill
+write takes the pick slot ahead of any lookup. A quadrant already chosen by
+another bank in the same cycle is skipped, so the 4x4 return crossbar
+delivers at most one line to each quadrant per cycle. The round trip from a
+quadrant's L1 request to its response is about 10 cycles (figure pending RTL).
+
+Misses and fills
+----------------
+
+On a miss the bank's single fill register takes the lookup if it is free. The
+victim is the lowest invalid way, else the way the pointer names. A fill
+request goes out with the bank number as its id and the line
+``base + line index`` (a 35-bit add). The queue entry stays and retries after
+the fill has written the bank. If the fill register is busy the entry stays
+and retries later. Lookups that hit continue under a fill.
+
+The fill response is always accepted, since the bank's fill register waits
+for it. It writes both data macros and the tag word, which was read at miss
+time and has the new tag inserted (no other fill can touch that set
+meanwhile). It also sets the valid bit, moves the pointer and releases the
+hold. A response for a bank with no fill outstanding is a protocol error and
+is dropped.
+
+In the base revision two hold rules apply:
+
+- while a demand fill is in flight, lookups to its set in that bank are held,
+- while a launch preload fill is in flight, every lookup in that bank is held.
+
+The per-bank comparator of a lookup's set against the fill register, used by
+the first rule, and the flag that marks the fill as a preload are kept as
+separate signals. Revision B rewires the second rule to use the comparator.
+
+The partition raises ``hold_ack`` (a register) when ``hold`` has been seen and
+every request queue and the preload queue is empty, no fill is outstanding
+and the bank pipelines are empty.
+
+The status register and the slot registers beside the table are read through
+``reg_rd_*``, with the answer a fixed number of cycles after the request
+(figure pending RTL). Their contents are in *Pinfish-CCU interface*, section
+Registers.
+
+The top level
+=============
+
+The packet decoder accepts one 64-bit packet per cycle while its ``cfg_ready``
+register is 1. READ is answered on ``cfg_rsp_*`` and is served while a
+preload runs. A PRELOAD starts the sequencer, which issues one preload lookup
+per cycle while it holds one of its 4 credits. A PRELOAD, BIND or UNBIND that
+arrives while the sequencer is busy waits, with ``cfg_ready`` low, until the
+sequencer is idle (all lines issued and all credits back).
+
+A BIND or UNBIND drains the CCU with a four-phase handshake:
+
+#. accept the packet and drop ``cfg_ready``,
+#. wait until the preload sequencer is idle,
+#. raise ``hold`` to all five partitions,
+#. wait until every ``hold_ack`` has been seen high,
+#. write the table (one ``tbl_wr`` cycle) and send one ``rebind`` pulse to
+   each quadrant,
+#. wait until each quadrant's ``hold_ack`` has been seen low and then high
+   again, which marks the end of its L0 walk,
+#. drop ``hold``,
+#. wait until every ``hold_ack`` has been seen low,
+#. raise ``cfg_ready``.
+
+The last wait keeps an acknowledge left from one drain from satisfying the
+next. A quadrant raises ``hold_ack`` only when it has seen ``hold``, its ready
+has been 0 for at least one full cycle, its pipeline, late queue and miss
+table are empty, all 8 credits are back and it is not walking. It drops
+``hold_ack`` at the edge after a ``rebind`` pulse and again at the edge after
+``hold`` falls, and its port reopens when ``hold`` falls.
+
+``hold``, ``rebind``, ``tbl_wr_*``, ``reg_rd_*``, ``pre_req_*`` and
+``preload_active`` are top register outputs. Each crossing between the top's
+logic and a partition, and each quadrant-central link in both directions, is
+registered once in the top. These link flops are placed in the channels next
+to the partition pins.
+
+The central partition's registered ``fill_req_*`` passes a link flop into a
+4-entry FIFO beside the west pins, whose head drives ``fill_req_valid``,
+``fill_req_id`` and ``fill_req_line`` from flops. Each bank has at most one
+fill outstanding, so four entries never overflow and the central partition
+needs no back-pressure. ``fill_rsp_ready`` is a top register, 0 in reset and
+1 otherwise. An accepted fill response is registered at the pins and passes
+one link flop to the central partition. The configuration port registers
+(``cfg_packet`` input register, ``cfg_ready``, ``cfg_rsp_valid`` and
+``cfg_rsp_data``) sit within 20 µm of the west pins.
+
+Scheduler and operand ports go straight to the quadrant ports, with the port
+buffer that the flow adds at each top port. ``scan_in[8N+7:8N]`` and
+``scan_out[8N+7:8N]`` belong to quadrant N, ``[39:32]`` to the central
+partition, and ``scan_out[43:40]`` are the top's own chains.
+
+Floorplan
+=========
+
+Outlines
+--------
+
+The first outlines assume 0.14 µm² per synthesized cell and count the macros
+inside the utilization, as the OpenROAD floorplan does. Each partition is a
+2:1 rectangle. Macro areas come from the ASAP7 fakeram LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 30
+
+   * - Item
+     - ``ccu_quadrant``
+     - ``ccu_central``
+   * - Cell area
+     - 23,000 x 0.14 = 3,220.0 µm²
+     - 19,500 x 0.14 = 2,730.0 µm²
+   * - Data macros
+     - 2 x 33.25 x 46.8 = 3,112.2 µm²
+     - 8 x 16.72 x 84.0 = 11,235.8 µm²
+   * - Tag macros
+     - 1 x 6.08 x 11.2 = 68.1 µm²
+     - 4 x 14.63 x 6.0 = 351.1 µm²
+   * - Total
+     - 6,400.3 µm²
+     - 14,317.0 µm²
+   * - Utilization
+     - 46%
+     - 52%
+   * - Outline area
+     - 13,913.7 µm²
+     - 27,532.6 µm²
+   * - 2:1 outline (W = √(2A))
+     - 166.8 x 83.4 µm
+     - 234.7 x 117.3 µm
+
+The floorplan script snaps these to the placement grid (0.054 µm sites,
+0.27 µm rows). The outlines are replaced at RTL freeze by outlines computed in
+the same way from the measured synthesized area, and then join the locked
+limits.
+
+Die
+---
+
+The quadrants sit in two rows at the north and south edges, each facing its
+scheduler. The central partition sits between the rows, centred under the gap
+between the quadrants. Every top port needs a buffer of the top's own beside
+its pin. A quadrant touching the die edge would leave the buffers of its 1,637
+outer ports 83 µm from the nearest top row, so a port strip of 5 µm lies
+between each quadrant row and its die edge.
+
+- Width: 166.8 + 10 + 166.8 = 343.6 µm (two quadrants and a 10 µm channel).
+- Height: 5 + 83.4 + 10 + 117.3 + 10 + 83.4 + 5 = 314.1 µm (two port strips,
+  two quadrant rows, two 10 µm channels and the central partition).
+- Side strips beside the central partition: (343.6 - 234.7) / 2 = 54.5 µm
+  each.
+
+The die is about 343.6 x 314.1 µm (107,925 µm²). All channels are 10 µm, the
+limit of the requirements.
+
+.. code-block:: text
+
+        north edge: q0_*, q1_*, scan_in[15:0], scan_out[15:0]
+    +--------------------------------------------------------------------+
+    | port strip 5 um: port buffers                                      |
+    +--------------------------------+----+------------------------------+
+    | u_quadrant_0  R0  166.8 x 83.4 |    | u_quadrant_1  R0             |
+    |                                | 10 |                              |
+    |  [data MY] [tag]  [data R0]    |    |  [data MY] [tag]  [data R0]  |
+    +-----------[window]-------------+----+-----------[window]-----------+
+    | channel 10 um: Q0 and Q1 link flops                                |
+    +---------+-[window]------------------------------[window]+----------+
+    | west    | u_central  R0  234.7 x 117.3                  | east     |
+    | 54.5 um |                                               | 54.5 um  |
+    | decoder | [d MY][t][d R0] [d MY][t][d R0] [..] [..]     | clock,   |
+    | fill    |  bank 0          bank 1          2    3       | reset,   |
+    | config  |                                               | decap    |
+    +---------+-[window]------------------------------[window]+----------+
+    | channel 10 um: Q2 and Q3 link flops                                |
+    +-----------[window]-------------+----+-----------[window]-----------+
+    |  [data MY] [tag]  [data R0]    |    |  [data MY] [tag]  [data R0]  |
+    |                                | 10 |                              |
+    | u_quadrant_2  MX               |    | u_quadrant_3  MX             |
+    +--------------------------------+----+------------------------------+
+    | port strip 5 um                                                    |
+    +--------------------------------------------------------------------+
+        south edge: q2_*, q3_*, scan_in[31:16], scan_out[31:16]
+        west edge, middle band: cfg_*, fill_*, clk, rst_n, scan_enable,
+        scan_in[43:32], scan_out[43:32]
+
+Q2 and Q3 are mirrored about the x axis (MX), so all four copies have their
+link window at the middle of the inner edge. Q0's window centre lies at
+x = 83.4 µm and the central partition spans x = 54.5 to 289.1 µm, so each
+window faces the central partition straight across its channel, 29 µm from
+the central partition's west or east end. The crossbar's four outputs
+therefore leave the central partition near its four corners.
+
+Quadrant
+--------
+
+The scheduler, operand and scan pins line the outer long edge, lane-major, so
+each lane's 16 offset bits, 32 operand bits and two mask bits share about
+5 µm of edge (50 pins at 0.096 µm). Lane slices (input registers, word select, operand register) run along
+that edge. The 256-bit line register sits at the centre, and its bus runs east
+and west through the lane slices.
+
+The two data macros stand on the inner edge either side of the centre, the
+left one MY and the right one R0, so their pins (on the west side of an R0
+fakeram) face the centre. They are 44 µm apart, which holds the tag macro with
+its 2 µm halo and at least 14 µm of rows on each side of it. Between them sit
+the tag macro, the miss table, the L1 link registers and the link window. The
+rows left beside the macros are (166.8 - 2 x 33.25 - 44) / 2 = 28.2 µm wide,
+and the outer band above the macros is about 35 µm deep.
+
+Central partition
+-----------------
+
+The eight data macros form one row across the middle, each bank a facing pair
+(MY then R0) with its tag macro and bank logic between the pins. Neighbouring
+banks meet back to back. With a 20 µm gap inside each pair and 4 µm between
+banks the row is 4 x (2 x 16.72 + 20) + 3 x 4 = 225.8 µm long, which leaves
+8.9 µm of the 234.7 µm outline, most of it at the west end. The strips above
+and below the 84 µm row are (117.3 - 84.0) / 2 = 16.7 µm deep and hold the
+request queues, the crossbar and its output registers. Crossbar wires use M5
+and M6 over the macros. The fill data, binding table and register path enter
+from the west edge. With two banks each bank takes two neighbouring pairs and
+the row is unchanged.
+
+Top
+---
+
+The port strips hold the port buffers of the scheduler, operand and scan
+ports. At 0.27 µm per BUFx2_ASAP7_75t_L, one row of a quadrant's strip holds
+617 buffers, so the 1,637 buffers of a quadrant fill 3 of the strip's 18 rows.
+The west strip holds the fill and configuration pipeline, the decoder and the
+sequencer. The east strip takes clock and reset distribution and decap. The
+link flops sit in the horizontal channels next to each window. The vertical
+channels between quadrants are blocked for placement, because their 10 µm
+row segments would need taps of their own and nothing needs to sit there.
+
+Pins and pitch
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 40
+
+   * - Edge
+     - Pins
+     - Length used
+     - Pitch
+   * - Top north
+     - 3,274
+     - 2 x 166.8 µm
+     - 1,637 per quadrant need 0.102 µm. Every second M5 track (0.096 µm)
+       takes 157.2 µm of the quadrant's 166.8 µm.
+   * - Top south
+     - 3,274
+     - 2 x 166.8 µm
+     - as north
+   * - Top west
+     - 425
+     - 137.3 µm (middle band)
+     - 0.323 µm needed. Every sixth M4 track (0.288 µm) takes 122.4 µm.
+   * - Top east
+     - 0
+     -
+     -
+   * - Quadrant outer
+     - 1,637
+     - 166.8 µm
+     - every second M5 track, 157.2 µm, aligned with the die pins
+   * - Quadrant inner
+     - 286
+     - window
+     - every second M5 track, 27.5 µm
+   * - Central north, south
+     - 2 x 280 each
+     - two windows
+     - every second M5 track, 26.9 µm per window
+   * - Central west
+     - 431
+     - 117.3 µm
+     - 0.272 µm needed. Every fifth M4 track (0.240 µm) takes 103.4 µm.
+
+A quadrant's outer edge carries 1,621 scheduler and operand pins and its 16
+scan pins. Its inner edge carries the 280 link pins, ``hold``, ``rebind``,
+``hold_ack``, ``clk``, ``rst_n`` and ``scan_enable``. The west edge of the die
+carries 99 configuration pins, 299 fill pins, ``clk``, ``rst_n``,
+``scan_enable`` and the 24 scan pins of chains 32 to 43. Pins on the north and
+south edges are on M5 and pins on the west edge on M4 (track pitch 0.048 µm
+on both).
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 36
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``ccu_quadrant``, ``ccu_central``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - ``ccu_top``
+     - M2 to M7, every third M7 track blocked
+     - M8 and M9 mesh, stacked vias through M7 to the partitions' M6
+
+The M7 reservation keeps every third M7 track free for the SM dispatch buses
+that pass over the CCU. It is a routing obstruction on every third M7 track
+over the whole die, made by a script from the track grid. At the 0.064 µm M7
+pitch this leaves about 1,740 of the 2,606 M7 tracks over one quadrant. The
+power grid's stacked vias also stay off the reserved tracks.
+
+Power grid and drop
+===================
+
+The requirements allow a static drop of 2.5% on each rail, and the drops of
+the two levels add. We split it as follows, at the TT corner (0.70 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14
+
+   * - Level
+     - Share
+     - Drop per rail
+   * - ``ccu_quadrant``, ``ccu_central``
+     - 1.5%
+     - 10.5 mV
+   * - ``ccu_top``
+     - 1.0%
+     - 7.0 mV
+   * - Sum along any path
+     - 2.5%
+     - 17.5 mV
+
+Drop is judged with 3 mW added to each data macro and 1 mW to each tag macro.
+A quadrant's macros add 2 x 3 + 1 = 7 mW (10 mA at 0.70 V) and the central
+partition's 8 x 3 + 4 x 1 = 28 mW (40 mA). The fakeram supply pins are M4 bars
+across each macro, so the partition grid adds denser M5 straps over the
+macros. At the top, each partition is loaded with the power of its own
+sign-off run, macro allowance included. That default is confirmed at the first
+top-level sign-off run. Strap widths and pitches are set in the grid scripts
+and held to these budgets by the drop check.
+
+Timing plan
+===========
+
+Stage budgets
+-------------
+
+Every boundary is registered next to its pin, so the critical paths are the
+stages inside the partitions. At SS we count an SDFHx1 flop as 80 ps clock to
+output and 30 ps setup (Liberty at a 20 ps slew and 3 fF, with the 5% derate).
+The fakeram clock-to-output is 218 ps in its typical view, 240 ps with the 10%
+derate, and its input setup is 50 ps, 55 ps with the derate. Setup
+uncertainty is 30 ps. Clock skew between launch and capture comes out of the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 16
+
+   * - Stage
+     - Path
+     - Fixed part (ps)
+     - Left for logic and wire (ps)
+   * - Quadrant group
+     - input registers to matrix
+     - 30 + 80 + 30
+     - 860
+   * - Quadrant replay
+     - pending mask loop, set index to tag macro
+     - 30 + 80 + 30, 30 + 80 + 55
+     - 860, 835
+   * - Quadrant tag
+     - tag macro to data macro address
+     - 30 + 240 + 55
+     - 675
+   * - Quadrant data
+     - data macro to line register
+     - 30 + 240 + 30
+     - 700
+   * - Quadrant select
+     - line register to operand register
+     - 30 + 80 + 30
+     - 860
+   * - Central compare
+     - tag macro to data macro address and hit
+     - 30 + 240 + 55
+     - 675
+   * - Central data out
+     - data macro to bank output register
+     - 30 + 240 + 30
+     - 700
+   * - Central crossbar
+     - bank register to crossbar register, up to about 220 µm
+     - 30 + 80 + 30
+     - 860
+
+The tag stages hold no more than the compare, the way select and the address
+route. The central compare stage also carries the hold terms, which
+revision B's change 1 extends by one gate. We close that path in the base with
+at least 50 ps of setup slack so that the change fits with a spare gate and
+its metal-only wires.
+
+Port budgets
+------------
+
+Budgets are external delays counted from the mean clock arrival at the port
+registers. Every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 14
+
+   * - Level
+     - Ports
+     - Input (ps)
+     - Output (ps)
+   * - ``ccu_top``
+     - ``q*_req_*`` (``q*_req_ready`` out)
+     - 400
+     - 450
+   * - ``ccu_top``
+     - ``q*_opnd_*``
+     -
+     - 450
+   * - ``ccu_top``
+     - ``cfg_*``, ``rst_n``
+     - 500
+     - 550
+   * - ``ccu_top``
+     - ``fill_*``
+     - 550
+     - 550
+   * - ``ccu_top``
+     - ``scan_in``, ``scan_out`` in ``func``
+     - 400
+     - 450
+   * - ``ccu_quadrant``
+     - ``req_*`` (``req_ready`` out), ``opnd_*``
+     - 450
+     - 500
+   * - ``ccu_quadrant``
+     - ``l1_*``, ``hold``, ``rebind``, ``hold_ack``, ``rst_n``
+     - 250
+     - 250
+   * - ``ccu_quadrant``
+     - ``scan_in``, ``scan_out`` in ``func``
+     - 450
+     - 500
+   * - ``ccu_central``
+     - ``link*``, ``pre_*``, ``tbl_*``, ``reg_*``, ``preload_active``,
+       ``hold``, ``hold_ack``, ``fill_*``, ``rst_n``
+     - 250
+     - 250
+   * - ``ccu_central``
+     - ``scan_in``, ``scan_out`` in ``func``
+     - 450
+     - 500
+   * - every level, ``shift``
+     - ``scan_in``, ``scan_enable``, ``scan_out``
+     - 2,000
+     - 2,000
+
+In ``shift`` the other ports keep their ``func`` budgets in picoseconds. The
+top's inputs are driven by BUFx2_ASAP7_75t_L and its outputs carry 4 fF. The
+partition constraints use the same driving cell and 2 fF.
+
+The quadrant's scheduler and operand budgets are the top's plus 50 ps, which
+pays for the top's port buffer and its 5 µm strip wire. A BUFx2_ASAP7_75t_L at
+SS driving 4 fF takes about 32 ps. Inside the quadrant this leaves
+1,000 - 450 - 30 - 30 = 490 ps from a request pin to its input register, and
+1,000 - 500 - 30 = 470 ps from the clock to an operand pin. Both registers sit
+within 20 µm of their pins. The 250 ps link budgets cover a link flop and
+about 10 µm of channel wire on each side.
+
+Clock tree
+----------
+
+Each partition builds its own tree, with the SRAM clock pins on the register
+tree. A quadrant's clock pin is at the centre of its link window, and the
+central partition's is on its west edge. The top's tree runs from the west
+pin to its own flops and to the five partition clock pins, balanced with the
+partitions' insertion delays. Flat timing across the hierarchy is checked by
+a script of our own, because the hierarchical sign-off times the top with the
+partitions' Liberty views and leaves their inner paths out.
+
+Vt plan
+=======
+
+LVT is the default at every level. SLVT is allowed only where timing repair
+needs it, on the critical stages above, and is held to at most 35% of the
+cells of each level by a script of our own on the placed and routed database.
+
+Scan and clock gating
+=====================
+
+Full scan uses SDFH flops (QN only, so chains invert), swapped in by our own
+script and stitched by location. Each partition has 8 chains and the top 4,
+which gives ``scan_in[43:0]`` and ``scan_out[43:0]`` at the top. The RTL has
+the scan ports but no scan logic: ``scan_out`` is tied to zero and
+``scan_enable`` drives nothing until the flow connects it to the scan flops
+and the clock-gate test pins. After a shift the CCU must be reset before
+functional use.
+
+Clock gates are inserted by synthesis (Yosys ``clockgate`` with ICGx1). The
+RTL only writes enables on wide registers (operand register, line register,
+miss buffers, late queue, crossbar registers), and contains no clock gate.
+
+Spare cells and revision B
+==========================
+
+Spare kits
+----------
+
+A spare kit is one spare scan flop on a clock leaf and a scan chain, plus
+NAND2, NOR2, INV, AOI22, OAI22, XOR2 and AO22 with their inputs tied low
+through a TIELO cell of the kit. ASAP7 has no MUX2, so AO22 stands in for it.
+Every level must have a kit within 20 µm of every cell, measured straight
+between cell centres to every cell of the kit, at no more than 4% of the
+level's cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 12
+
+   * - Kit
+     - Cells
+     - Area (µm²)
+     - Reach (µm)
+   * - partition
+     - SDFHx1, NAND2x1, NOR2x1, INVx1, AOI22x1, OAI22x1, XOR2x1, AO22x1,
+       TIELOx1
+     - 1.225
+     - 18.1
+   * - top
+     - SDFHx1, NAND2xp33, NOR2xp33, INVx1, AOI22xp33, OAI22xp33, XOR2xp5,
+       AO22x1, TIELOx1
+     - 1.006
+     - 18.5
+   * - top port strip
+     - the top kit without the flop
+     - 0.641
+     - 19.0
+
+The reach is 20 µm less half the span of the kit's cell centres in one row.
+The partitions use x1 gates because revision B's change 1 lands on a
+critical path in the central partition.
+
+- Partitions: a square grid of at most 22 µm, which leaves no point more than
+  15.6 µm from a grid point. Grid points with no cell within reach get no kit,
+  and a kit that falls on a macro moves to the nearest free site at its edge.
+  A quadrant needs at most 8 x 4 = 32 kits (39.2 µm², 1.2% of 3,220 µm²) and
+  the central partition at most 11 x 6 = 66 kits (80.8 µm², 3.0% of
+  2,730 µm²).
+- Top: the 4% bound is tight here, so kits follow the shape of the placeable
+  area. Each port strip has a line of 10 port-strip kits (five per quadrant,
+  33.4 µm apart, at most 17.9 µm from every cell of a kit). The port strips
+  carry no clock, so their kits have no flop. Each horizontal channel has a
+  line of 10 top kits (34.4 µm apart) and each side strip a grid of 2 x 5, so
+  no channel or side cell is more than 19.5 µm from every cell of a kit. That
+  is 20 x 0.641 + 40 x 1.006 = 53.1 µm², 3.8% of the top's 1,400 µm². Both
+  margins are thin, so the top's figures from the spare-cell script decide.
+
+Kits are placed at fixed, site-aligned points before the standard cells, so
+legalization does not move them. Because ASAP7 cell pins are on M1 and
+revision B may not touch any layer below M2, every spare pin is brought up
+through V1 to an M2 stub in the base, and each input tie runs through M2 so
+that it can be cut there. A script of our own measures distance and area on
+every level's placed database.
+
+Revision B
+----------
+
+Both changes are in the central partition and belong to the B stepping. Each
+uses at most 30 gates from the spares placed in the base, and any new flop is
+a spare scan flop already on a clock leaf and a chain. No cell is added, moved
+or resized, and every layer below M2 stays as in the base.
+
+#. A launch preload fill holds only lookups to the set being filled, like a
+   demand fill. The per-bank set comparator against the fill register already
+   exists, so the change rewires the hold term of each bank with a few gates.
+   This awaits the driver team's approval to overlap preload with the first
+   warps.
+#. A sticky bit, status bit 8, is set when an L1 lookup names an unbound slot.
+   The unbound flags are made at the request queue inputs and the status
+   register's decode and read path exist in the base, so the change takes one
+   spare flop and a few gates. This awaits approval of the register map.
+
+The frozen base keeps its RTL and scripts, so ``make`` rebuilds the base
+database. Each change is an ECO script on that database, with its RTL change
+as a patch in ``eco/`` that ``make`` applies to a copy. Revision B has its own
+sign-off configuration with the same limits and a ``[frozen]`` table. The
+hand-over holds the base database, the ECO scripts, the B database, the
+spare-cell map and a base-layer comparison that shows no difference.
+
+Verification
+============
+
+The specification and a SystemVerilog reference model (``tb/ccu_ref_model.sv``)
+come before the RTL. The self-checking testbench ``ccu_top_tb`` is written
+from this specification and *Pinfish-CCU interface* by someone other than the
+RTL's author. It runs all four quadrants at once against an L2 crossbar model
+(``tb/ccu_l2_model.sv``) that answers fills in any order and is reset by the
+same ``rst_n``. The macro models are in ``tb/models``.
+
+The workload run issues uniform loads that hit in every quadrant and cycle,
+prints ``FIGURE operand_bytes_per_cycle`` (at least 512) and
+``FIGURE uniform_hit_latency_cycles`` (the largest seen, at most 6), and
+gives the activity for power. Other runs cover the late order, drains under
+traffic, reset in mid-traffic with an access in the first cycle after reset
+ends, unbound and out-of-range slots, miss collisions, preloads and the refill
+rate. *Pinfish-CCU design review* names the run that covers each fault found
+in review.
+
+Two Murphi models are checked before the late path, miss and L1 RTL: one of
+the miss, fill, rebind and preload messages, and one of the L0 and L1 lookup
+and fill pipelines, cycle by cycle. ``make model`` runs them. Their findings,
+the decisions their writer made and what each model leaves out are recorded
+in this section when they have run, and each counterexample becomes a test.
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for each
+partition and for the top. Scripts of our own cover what it does not measure:
+
+- a scan shift simulation through every chain,
+- a short four-state simulation (Icarus) in which no control output is
+  unknown after reset,
+- flat timing across the hierarchy,
+- the SLVT share, the spare-kit distance and area, the outlines, keep-outs,
+  pin sides, macro orientation, chains and routing layers of each placed
+  level.
+
+CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
+every level, and the flow through global placement. ``make signoff`` rebuilds
+every level from a clean checkout to GDS, revision B included, and runs the
+command and these scripts. Figures that rest on the typical-only fakeram views
+are estimates.
