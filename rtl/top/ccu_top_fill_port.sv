@@ -1,0 +1,88 @@
+// Fill port to the L2 crossbar: request FIFO and response registers next to the west pins.
+module ccu_top_fill_port (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CENTRAL SIDE
+  input  logic         request_valid,
+  input  logic [1:0]   request_id,
+  input  logic [34:0]  request_line,
+  output logic         response_valid,
+  output logic [1:0]   response_id,
+  output logic [255:0] response_data,
+
+  // PINS
+  output logic         fill_req_valid,
+  input  logic         fill_req_ready,
+  output logic [1:0]   fill_req_id,
+  output logic [34:0]  fill_req_line,
+  input  logic         fill_rsp_valid,
+  output logic         fill_rsp_ready,
+  input  logic [1:0]   fill_rsp_id,
+  input  logic [255:0] fill_rsp_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int WIDTH = 37;
+
+  logic [DEPTH-1:0] entry_valid_q;      // entries 0 up to the count, entry 0 is the head
+  logic [WIDTH-1:0] entry_q [DEPTH];
+  logic [DEPTH-1:0] shifted_valid;
+  logic [DEPTH-1:0] load;
+  logic             pop;
+  logic             accept;
+
+  // REQUEST FIFO
+  // Entries shift toward the head on a pop, so the head flops drive the pins directly.
+  // Each bank has at most one fill outstanding, so four entries never overflow.
+  assign pop = entry_valid_q[0] && fill_req_ready;
+
+  // A push goes to the first entry that is free after the shift.
+  assign shifted_valid = pop ? {1'b0, entry_valid_q[DEPTH-1:1]} : entry_valid_q;
+  assign load = request_valid ? ~shifted_valid & {shifted_valid[DEPTH-2:0], 1'b1} : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entry_valid_q <= '0;
+    else
+      entry_valid_q <= shifted_valid | load;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      if (load[i])
+        entry_q[i] <= {request_id, request_line};
+      else if (pop)
+        entry_q[i] <= entry_q[i+1];
+    end
+    if (load[DEPTH-1])
+      entry_q[DEPTH-1] <= {request_id, request_line};
+  end
+
+  assign fill_req_valid = entry_valid_q[0];
+  assign fill_req_id = entry_q[0][36:35];
+  assign fill_req_line = entry_q[0][34:0];
+
+  // RESPONSE
+  // Ready is low only in reset, so no response is taken by logic that is being reset.
+  assign accept = fill_rsp_valid && fill_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_rsp_ready <= 1'b0;
+      response_valid <= 1'b0;
+    end
+    else begin
+      fill_rsp_ready <= 1'b1;
+      response_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      response_id <= fill_rsp_id;
+      response_data <= fill_rsp_data;
+    end
+  end
+
+endmodule
