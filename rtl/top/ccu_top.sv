@@ -87,6 +87,7 @@ module ccu_top
   // RESET
   logic [4:0]   partition_rst_n;        // quadrants 0 to 3, central
   logic         top_rst_n;
+  logic         ready_rst_n;
 
   // QUADRANT LINKS, QUADRANT SIDE
   logic [3:0]   quadrant_req_valid;
@@ -174,13 +175,15 @@ module ccu_top
     .clk             (clk),
     .rst_n           (rst_n),
     .partition_rst_n (partition_rst_n),
-    .top_rst_n       (top_rst_n)
+    .top_rst_n       (top_rst_n),
+    .ready_rst_n     (ready_rst_n)
   );
 
   // CONFIGURATION PORT
   ccu_top_config_port u_config_port (
     .clk           (clk),
     .rst_n         (top_rst_n),
+    .ready_rst_n   (ready_rst_n),
     .cfg_valid     (cfg_valid),
     .cfg_packet    (cfg_packet),
     .cfg_ready     (cfg_ready),
@@ -237,6 +240,7 @@ module ccu_top
   ccu_top_fill_port u_fill_port (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .ready_rst_n    (ready_rst_n),
     .request_valid  (fill_request_valid),
     .request_id     (fill_request_id),
     .request_line   (fill_request_line),

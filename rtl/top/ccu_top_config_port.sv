@@ -2,6 +2,7 @@
 module ccu_top_config_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
 
   // PINS
   input  logic        cfg_valid,
@@ -27,15 +28,20 @@ module ccu_top_config_port (
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_ready <= 1'b0;
       packet_valid <= 1'b0;
       cfg_rsp_valid <= 1'b0;
     end
     else begin
-      cfg_ready <= decoder_ready && !accept;
       packet_valid <= accept;
       cfg_rsp_valid <= read_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n)
+      cfg_ready <= 1'b0;
+    else
+      cfg_ready <= decoder_ready && !accept;
   end
 
   // PACKET AND RESPONSE

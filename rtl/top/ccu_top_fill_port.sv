@@ -2,6 +2,7 @@
 module ccu_top_fill_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
 
   // CENTRAL SIDE
   input  logic         request_valid,
@@ -69,13 +70,18 @@ module ccu_top_fill_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_rsp_ready <= 1'b0;
       response_valid <= 1'b0;
     end
     else begin
-      fill_rsp_ready <= 1'b1;
       response_valid <= accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n)
+      fill_rsp_ready <= 1'b0;
+    else
+      fill_rsp_ready <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

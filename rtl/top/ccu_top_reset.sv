@@ -3,7 +3,8 @@ module ccu_top_reset (
   input  logic       clk,
   input  logic       rst_n,
   output logic [4:0] partition_rst_n,   // quadrants 0 to 3, central
-  output logic       top_rst_n
+  output logic       top_rst_n,
+  output logic       ready_rst_n        // one stage ahead of top_rst_n
 );
 
   logic       rst_port_q;
@@ -34,5 +35,9 @@ module ccu_top_reset (
 
   assign partition_rst_n = rst_link_q;
   assign top_rst_n = rst_top_q;
+
+  // Readies leave ready one edge before the logic behind them enters reset, so no
+  // transfer is taken on the edge at which that logic is reset.
+  assign ready_rst_n = rst_top_link_q;
 
 endmodule
