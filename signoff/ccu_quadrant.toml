@@ -1,0 +1,77 @@
+include = "signoff/ccu_quadrant.limits.toml"
+design = "designs/ccu_quadrant.json"
+
+[files]
+synth = "build/flow/ccu_quadrant/synth.v"
+odb = "build/flow/ccu_quadrant/final.odb"
+gds = "build/flow/ccu_quadrant/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccu_quadrant_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccu_quadrant_shift.sdc"]
+
+# PORT BUDGETS
+# The top's link flops and port buffers sit next to these pins.
+[[timing.port]]
+name = ["req_*"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["opnd_*"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# The top's bench also builds the central partition, so its memories need models here.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 8 chains after floorplan, and the clock gates' test pins join scan_enable then"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
