@@ -87,9 +87,16 @@ module ccu_quad_lookup
 
   assign victim = (&way_valid) ? tag_word[45:44] : lowest_invalid;
 
+  // Each way's field is written under its own compare. A part-select at the variable base
+  // WAY_BITS*victim reaches the Yosys netlist as a select at a negative offset, which Verilator
+  // reads as zero, so the filled way would lose its valid bit and tag in netlist simulation.
   always_comb begin
     tag_write_word = tag_word;
-    tag_write_word[WAY_BITS*victim +: WAY_BITS] = {1'b1, tag_value};
+    for (int way = 0; way < L0_WAYS; way++) begin
+      if (victim == way[1:0]) begin
+        tag_write_word[WAY_BITS*way +: WAY_BITS] = {1'b1, tag_value};
+      end
+    end
     tag_write_word[45:44] = victim + 2'd1;
   end
 
