@@ -11,10 +11,18 @@ size, macro fit, edge pin counts, stage timing at SS and the drop split, and
 found them consistent with the plan.
 
 A second review of the plan as fixed found S1 to S6, which were decided as
-below. The specification and the interface describe the design after both.
+below.
 
-Bench runs are named by what they exercise. Every run of the testbench checks
-each delivered lane against the reference model.
+The protocol models of the plan as fixed then found six cases, F1 to F6 in
+the specification's section Protocol models. Three of them were faults in the
+design and are listed below as M1 to M3. The other three confirmed rules that
+the reviews had already put in (R8, S2 and S3). The specification and the
+interface describe the design after the reviews and the models.
+
+Bench runs are named as the testbench's ``+test`` names in the
+specification's section Verification, and ``directed`` with the case files in
+``tests/cases/`` that it runs. Every run checks each delivered lane against
+the reference model. Model runs are the ``make model`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +44,10 @@ each delivered lane against the reference model.
        pipeline for a 4-entry late queue and finishes in slots freed by
        dropping ready, one line per pass, named by ``opnd_mask`` and ended by
        ``opnd_last``. The order of late passes was changed by S1.
-     - Bench run on late order: uniform hits in every cycle behind divergent
-       loads, misses and fills, each checked at exactly 6 cycles.
+     - ``late_order`` (uniform hits asserted at 6 cycles behind divergent
+       loads, misses and fills), ``workload`` (no cycle without an
+       accepted load), ``directed`` with ``late_hit.case``. Model runs
+       ``pipeline`` and ``pipeline_stream``.
    * - R2
      - The decoder raises hold in cycle 0 but a quadrant's ready falls only in
        cycle 3, and its idle flag is a cycle old. A load accepted after the
@@ -51,10 +61,10 @@ each delivered lane against the reference model.
        acknowledge raised only when the port has been closed for a full
        cycle and every queue is empty. The end of the walk is reported the
        same way.
-     - Bench run on drain under traffic (BIND in full traffic in all
-       quadrants) and bench run on reset (release with ``req_valid`` held
-       high). Both check that every load is delivered once and that no line
-       of an old binding hits.
+     - ``rebind`` (each load checked against the binding on its side of the
+       drain, ``req_ready`` low for the whole walk), ``reset`` (a load
+       waiting in the first ready cycle is accepted once), ``directed``
+       with ``back_to_back_binds.case``. Model run ``messages``.
    * - R3
      - A load to an unbound slot misses and gets an all-zero line that is not
        allocated. It misses again and never finishes, so the next BIND waits
@@ -63,8 +73,9 @@ each delivered lane against the reference model.
      - The zero line is written into the L0 like any other line, and the L1
        still allocates nothing. Every rebind walks the L0, so the line cannot
        outlive the binding.
-     - Bench run on unbound slots: loads to an unbound slot and beyond a
-       slot's size, before and after a BIND.
+     - ``directed`` with ``unbound.case`` (zero lines that then hit in the
+       L0, and the same loads after a BIND), ``rebind`` and ``random``
+       (slots beyond their size, size 0 and sizes above 2,048).
    * - R4
      - Bank 2 requests line X with id 2 and the CCU is reset. After reset bank
        2 requests Y with id 2, and the late response for X is written as Y. A
@@ -74,8 +85,9 @@ each delivered lane against the reference model.
      - ``fill_rsp_ready`` was added and is 0 in reset. The L2 crossbar's
        channel to the CCU must be reset by the same ``rst_n``. S5 adds the
        minimum low time.
-     - Bench run on reset: reset with fills outstanding, the L2 model reset
-       with the CCU, then misses to the same banks.
+     - ``reset`` (resets with fills outstanding, the L2 model reset with
+       the CCU, stray responses after reset, then misses to the same
+       banks). Model run ``messages`` (one reset at any point).
    * - R5
      - Revision B's gates would need new V1 cuts on spare outputs, because
        ASAP7 cell pins are on M1 and V1 lies below M2. The spare kit also
@@ -103,7 +115,8 @@ each delivered lane against the reference model.
        outstanding) with bit 8 reserved. The unbound flags are made beside
        the binding table, at the request queue inputs.
      - Gate count of the change 2 ECO script and its equivalence proof
-       against the revision B RTL.
+       against the revision B RTL. ``preload`` and ``directed`` with
+       ``registers.case`` read the live status bits.
    * - R8
      - Loads A and B go back to back to missing line X. B reads the tag word
        before X's fill is written, misses and fills X again into a second
@@ -111,9 +124,10 @@ each delivered lane against the reference model.
      - medium
      - The miss table merges loads on one line, and a pass whose tag read
        came before a fill write to its set retries instead of allocating.
-     - Bench run on miss collisions (back-to-back loads to one missing line,
-       a divergent load with two lines in one set) and the pipeline Murphi
-       model.
+     - ``directed`` with ``r8_same_line.case`` and ``r8_same_set.case``,
+       ``fill_stress`` (back-to-back loads to one missing line, two lines
+       of one set). Model runs ``pipeline`` and ``pipeline_no_r8_rule``
+       (finding F3).
    * - R9
      - With one L1 request outstanding per quadrant and a round trip of about
        10 cycles, refills reach about 0.44 lines per cycle in total, so the
@@ -122,8 +136,10 @@ each delivered lane against the reference model.
      - Up to 8 L1 requests per quadrant against credits, an 8-entry request
        queue per quadrant in the central partition, and one returned line
        per quadrant per cycle.
-     - Bench run on refill rate: the figure for refill lines per cycle on
-       divergent misses that hit the L1, at the chosen bank count.
+     - ``refill`` (``FIGURE refill_lines_per_cycle``). The runs so far give
+       0.72 to 0.73 lines per cycle for the whole CCU. That is above the
+       0.44 of the failing case but below one line per cycle, so the bank
+       count does not show in it yet. The cause is open.
    * - R10
      - The top's spare kits were all in the east strip, 200 to 235 µm from
        the decoder and from the Q0 and Q2 link flops, against a 20 µm limit.
@@ -141,9 +157,10 @@ each delivered lane against the reference model.
        delivered in cycle 6 with ``opnd_late`` 0 whatever is pending. Only
        late passes keep per-warp order. The output ``opnd_late`` was added so
        that the scheduler can tell the two kinds apart.
-     - Bench run on late order: uniform hits of a warp that has a load in the
-       late queue, checked at exactly 6 cycles, and late passes checked in
-       per-warp order.
+     - ``late_order`` (a miss followed by a hit of the same warp, late
+       passes checked in per-warp order), ``directed`` with
+       ``late_hit.case``. Model runs ``pipeline`` and
+       ``pipeline_no_warp_order``.
    * - S2
      - A PRELOAD is still issuing lines when a BIND arrives. The central
        acknowledge can be high between two preload lookups, so the table is
@@ -152,8 +169,10 @@ each delivered lane against the reference model.
      - high
      - The BIND waits until the preload sequencer is idle (all lines issued,
        all credits back) before it raises hold.
-     - Bench run on drain under traffic: a BIND right after a long PRELOAD,
-       then loads to the rebound slot.
+     - ``preload`` (a BIND while a 64-line PRELOAD runs, the lines fetched
+       under the old base), ``directed`` with
+       ``bind_during_preload.case``. Model runs ``messages`` and
+       ``messages_no_preload_guard`` (finding F5).
    * - S3
      - Two BINDs back to back. Acknowledges left high from the first drain
        are still seen through the link flops when the second raises hold, so
@@ -162,8 +181,9 @@ each delivered lane against the reference model.
      - Four-phase handshake. After dropping hold the top waits until every
        acknowledge has been seen low before it raises ``cfg_ready``, and the
        end of each walk is seen as a fall and a rise of ``hold_ack``.
-     - Bench run on drain under traffic: back-to-back BIND and UNBIND packets
-       with loads in flight.
+     - ``directed`` with ``back_to_back_binds.case``, ``rebind`` (three
+       BINDs back to back in traffic). Model runs ``messages`` and
+       ``messages_two_phase`` (finding F6).
    * - S4
      - The top's IR drop, if judged with the top's own cells only, would
        leave out the partitions' current, which flows through the top's M8
@@ -172,8 +192,8 @@ each delivered lane against the reference model.
      - None in the design, because the sign-off command loads each hardened
        block with the power of its own run by default, macro allowance
        included. This is to be confirmed at the first top-level sign-off run.
-     - Sign-off IR check at ``ccu_top``, whose report shows each partition's
-       power.
+     - Sign-off IR check at ``ccu_top``, whose report shows each
+       partition's power.
    * - S5
      - A reset pulse of one or two cycles. A fill request leaves just before
        the CCU's reset acts and is taken by the L2 channel after the
@@ -182,13 +202,64 @@ each delivered lane against the reference model.
      - medium
      - Interface rule: ``rst_n`` stays low for at least 8 cycles, which
        covers the reset pipeline and the fill request path.
-     - Bench run on reset, whose reset driver checks the 8-cycle minimum,
-       with fills outstanding at each reset.
+     - ``reset`` with fills outstanding at each reset. Its resets last 8
+       (the minimum), 9, 13 and 20 cycles, and ``random`` resets for 8 to
+       16. No run applies a shorter pulse, which the rule forbids, and the
+       CCU does not detect one.
    * - S6
      - A load with an empty mask has no lowest pending lane, so no pass is
        made and the scheduler waits forever for ``opnd_last``.
      - high
      - Exactly one empty pass in cycle 6 (``opnd_mask`` 0, zero data,
        ``opnd_last`` 1, ``opnd_late`` 0), with no L0 lookup.
-     - Bench run on late order, which mixes empty-mask loads into the
-       traffic.
+     - ``directed`` with ``empty_mask.case``, ``late_order`` (empty-mask
+       loads mixed into the traffic).
+   * - M1
+     - Five divergent loads of a warp are accepted in cycles 0 to 4 on an
+       idle quadrant, each with lane 0 on a line in the L0 and lane 1 on
+       another line. Each goes late at stage 3, but the ready rule as first
+       stated, counting the queue's occupancy against the loads in stages
+       1 to 3 plus one, lets ``req_ready`` fall only for cycle 5. The
+       fifth load enters a full 4-entry late queue at the end of cycle 7,
+       and its lanes are lost.
+     - high
+     - Every load with active lanes reserves an entry at stage 1. The ready
+       register counts the free entries, plus the one released at this
+       edge, against the load at stage 1, the load accepted now and the
+       one the new ready may admit. Uniform hits still go one per cycle.
+     - Model runs ``pipeline``, ``pipeline_literal_ready`` (finds the
+       overflow with the first rule) and ``pipeline_stream``.
+       ``late_order`` and ``workload``. The five-load sequence is not yet a
+       directed case.
+   * - M2
+     - A load misses line X and the line returns. Its miss entry keeps
+       asking for a fill pass while the first fill pass is in stages 1 and
+       2, and ``req_ready`` is still low, so a second fill pass for the same
+       entry takes the next free slot pair. It reads a freed entry or
+       writes X into a second way.
+     - high
+     - The entry moves from returned to filling in the cycle its fill pass
+       is issued, and only returned entries ask for a fill pass.
+     - Model run ``pipeline`` (no line in two ways, the fill pass keeps its
+       second slot). ``directed`` with ``r8_same_line.case`` and
+       ``r8_same_set.case``, and ``fill_stress``, through the data and the
+       residency of the other lines. The bench has no check of one tag
+       write per returned line.
+   * - M3
+     - The central ``hold_ack`` can fall again during a drain, when an L1
+       request sent just before a quadrant's port closed reaches its queue.
+       If the top still saw the old high value, a trace of BIND, PRELOAD of
+       a line that misses the L1, and a second BIND writes the table while
+       the preload's fill is outstanding, and a line of the old binding
+       enters the L1 after the valid clear.
+     - high
+     - Specification rules: ``hold`` reaches all five partitions on the
+       same edge, the central ``hold_ack`` register and the top's sampling
+       flop stay one cycle each, and the quadrant-central request and
+       response paths are never shorter than the ``hold_ack`` path. Raising
+       the central ``hold`` last needs no timing and is kept in reserve.
+     - Model runs ``messages``, ``messages_slow_central_ack`` (finds the
+       fault without the timing) and ``messages_central_hold_last``.
+       ``rebind``, ``reset`` and ``random`` (BINDs with misses in flight).
+       The sweep of a missing load against the BIND is not yet a directed
+       case.

@@ -149,7 +149,7 @@ configuration budget.
      - out
      - W
      - 550
-     - register value, meaningful with ``cfg_rsp_valid``
+     - register value of the latest answer
    * - ``fill_req_valid``
      - 1
      - out
@@ -167,13 +167,14 @@ configuration budget.
      - out
      - W
      - 550
-     - L1 bank that asks
+     - L1 bank that asks, valid with ``fill_req_valid``
    * - ``fill_req_line``
      - 35
      - out
      - W
      - 550
-     - global line address (byte address bits 39:5)
+     - global line address (byte address bits 39:5), valid with
+       ``fill_req_valid``
    * - ``fill_rsp_valid``
      - 1
      - in
@@ -254,7 +255,14 @@ The operand port has no ready. Every pass is driven for exactly one cycle and
 the scheduler must take it. A pass delivers all the active lanes of one line
 of one load. ``opnd_mask`` names those lanes, ``opnd_warp`` is the load's warp,
 and ``opnd_data`` carries each named lane's word with zero in the other lanes.
-When ``opnd_valid`` is 0 the other operand outputs carry no meaning.
+
+The other operand outputs are loaded only with a pass, so while ``opnd_valid``
+is 0 they hold the values of the last pass. There is one exception. A pass
+that is one cycle from the port at the edge where the quadrant enters reset
+(edge E+3, section Reset) is loaded into them but never shown with
+``opnd_valid`` 1, and they then hold that pass. Before the first pass after
+power-up they are unknown. In every case ``opnd_data`` is zero in the lanes
+that ``opnd_mask`` does not name.
 
 The first line of a load is the line of its lowest-numbered active lane. A
 load whose active lanes touch k distinct lines is answered by exactly k
@@ -298,6 +306,37 @@ Late-return contract
   upper bound at the port, because it depends on L1 misses and the L2. Every
   load finishes as long as the L2 answers every fill request.
 
+Late timing
+-----------
+
+The scheduler must not depend on the following figures, which give the RTL's
+timing on a quadrant that has nothing else to do. Cycles are counted from the
+load's acceptance at edge A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Event
+     - Cycle
+   * - Load leaves the fixed pipeline (first line misses, or lanes on more
+       than one line)
+     - end of cycle 3
+   * - Load with further lines to look up
+     - ``req_ready`` 0 from cycle 5 while its late passes are issued
+   * - First late pass of a load whose lines are all in the L0
+     - cycle 11, and each further line one cycle later
+   * - L1 request of a first line that misses the L0
+     - leaves the quadrant in cycle 5 if a credit is free
+   * - Line back from the L1 at the quadrant in cycle r
+     - ``req_ready`` 0 from cycle r + 2, L0 written at the end of cycle
+       r + 5, the oldest waiting load's late pass in cycle r + 8
+   * - L1 round trip, quadrant request to quadrant response
+     - (figure pending RTL)
+
+Each L0 fill takes two pipeline slots in which no load is accepted. Other
+loads that waited on the same line retry from the L0 after the fill.
+
 Data
 ----
 
@@ -314,8 +353,13 @@ Configuration port
 ==================
 
 A packet is accepted at an edge where ``cfg_valid`` and ``cfg_ready`` are both
-1, and an offer may change or be withdrawn before that. Packets take effect in acceptance order, except that a READ accepted while
-a preload runs is answered before the preload ends.
+1, and an offer may change or be withdrawn before that. ``cfg_ready`` is 0 in
+the cycle after every accepted packet, because the opcode is decoded one cycle
+after acceptance. The port therefore takes at most one packet every two
+cycles. Packets take effect in acceptance order, except that a READ accepted
+while a preload runs is answered before the preload ends.
+
+In the figures below a packet is accepted at edge A.
 
 Packets
 -------
@@ -351,9 +395,13 @@ Behaviour
 
 READ
    ``cfg_ready`` is 0 from the edge after acceptance. One ``cfg_rsp_valid``
-   pulse carries the value a fixed number of cycles after acceptance
-   (figure pending RTL). ``cfg_ready`` can be 1 again no earlier than the
-   cycle of that pulse, so answers come in packet order.
+   pulse carries the value in cycle 7 (sampled at edge A+7), and
+   ``cfg_ready`` is 1 again from cycle 8, so answers come in packet order.
+   ``cfg_rsp_data`` is loaded only with an answer and holds it while
+   ``cfg_rsp_valid`` is 0. The exception is an answer that reaches the port
+   register at the edge where the top enters reset (edge E+3, section
+   Reset). It is loaded without a pulse and then held. Before the first
+   answer after power-up the value is unknown.
 
 PRELOAD
    The sequencer issues preload lookups of line indices first, first+1, ...,
@@ -364,8 +412,10 @@ PRELOAD
    sent to a quadrant. If the sequencer is busy when a PRELOAD is accepted,
    ``cfg_ready`` stays 0 until the sequencer is idle (all lines issued and all
    credits back) and the new PRELOAD then starts. A PRELOAD that finds the
-   sequencer idle starts at once and ``cfg_ready`` can stay 1, so READs and
-   ignored packets are accepted while it runs.
+   sequencer idle starts at once and ``cfg_ready`` is 1 again from cycle 2,
+   so READs and ignored packets are accepted while it runs. The first lookup
+   reaches the central partition in cycle 4. A PRELOAD with count 0 issues
+   nothing but still waits for the sequencer to be idle.
 
 BIND and UNBIND
    BIND binds the slot to ``size`` lines from ``base``, replacing any earlier
@@ -385,9 +435,13 @@ BIND and UNBIND
 
    Loads accepted before a quadrant's ``req_ready`` fell see the old binding
    and loads accepted after it rose see the new one. No load is accepted in
-   between. The drain drops everything cached, for every slot. The cycles
-   from acceptance to the fall of ``req_ready`` (figure pending RTL) and the
-   length of the shortest drain (figure pending RTL) are fixed by the RTL.
+   between. The drain drops everything cached, for every slot.
+
+   When the sequencer is idle at acceptance, ``req_ready`` is 0 in every
+   quadrant from cycle 4, so the last load with the old binding is accepted
+   at edge A+3 at the latest. On a CCU with nothing in flight, ``cfg_ready``
+   is 1 again in cycle 49, and 32 of those cycles are the L0 walk. A busy
+   sequencer, loads in flight and outstanding fills make the drain longer.
 
 Registers
 =========
@@ -440,10 +494,12 @@ reads 0. All registers read 0 after reset.
      - others
      - 0
 
-STATUS is sampled in the central partition a fixed number of cycles after the
-READ is accepted (figure pending RTL), and bit 0 follows the sequencer with a
-fixed delay of its own (figure pending RTL). No READ can be accepted during a
-drain, so none can see a table write half done.
+For a READ accepted at edge A, STATUS is sampled in the central partition at
+edge A+4. Bit 0 then shows the sequencer as it stood after edge A+1, because
+the sequencer's busy flag passes a link flop and an input register of the
+central partition. Bits 6:4 show the fills outstanding in the central
+partition at edge A+4. No READ can be accepted during a drain, so none can see
+a table write half done.
 
 Fill port
 =========
@@ -455,13 +511,23 @@ outstanding and every id in flight is unique. ``fill_req_valid``,
 ``fill_req_id`` and ``fill_req_line`` come from registers and hold until the
 request is accepted at an edge where ``fill_req_valid`` and
 ``fill_req_ready`` are both 1. ``fill_req_ready`` may be 0 for any time. The
-order of requests between banks is free.
+order of requests between banks is free. A miss that leaves the central
+partition in cycle c reaches the pins in cycle c + 2 when no other request
+waits.
+
+The three request outputs are the head of a 4-entry FIFO whose entries move
+toward the head as requests leave. While ``fill_req_valid`` is 0,
+``fill_req_id`` and ``fill_req_line`` show what the head last took, which is
+never a request. After the last request has left, this is the old contents of
+the second entry, which is an earlier request or a value left from power-up.
+After reset it can also be a request that reset dropped.
 
 The L2 channel returns exactly one response for each accepted request, with
 the request's id and the 32 bytes of its line, any number of cycles later
 (at least one). Responses for different ids may come in any order.
 ``fill_rsp_ready`` is 1 outside reset, so a response is taken at the first
-edge where ``fill_rsp_valid`` is 1. A response whose id has no request
+edge where ``fill_rsp_valid`` is 1. A response taken at edge r reaches the
+central partition in cycle r + 2. A response whose id has no request
 outstanding is a protocol error, and the CCU drops it.
 
 Reset
@@ -475,7 +541,8 @@ synchronous.
 - ``rst_n`` must stay low for at least 8 cycles (8 consecutive edges sample
   it low). This covers the reset pipeline and the fill request path, so no
   fill request issued before the CCU entered reset can be accepted by the L2
-  channel after that channel's own reset.
+  channel after that channel's own reset. The CCU does not detect a shorter
+  pulse.
 - The L2 crossbar's channel to this CCU must be reset by the same ``rst_n``.
 - If ``rst_n`` is first sampled high again at edge F, edge F+3 is the first at
   which control flops make a normal update.
@@ -503,8 +570,9 @@ After reset every slot is unbound, the L1 is empty and every L0 is empty once
 its walk has finished. The STATUS register reads 0.
 
 After edge F+3, ``cfg_ready`` and ``fill_rsp_ready`` are 1, so the first
-packet can be accepted at edge F+4. Each quadrant first walks its 32 L0 sets,
-and the first edge at which ``req_ready`` is 1 is (figure pending RTL).
+packet can be accepted at edge F+4. Each quadrant first walks its 32 L0 sets
+at edges F+3 to F+34. ``req_ready`` is 1 after edge F+35, so the first load
+can be accepted at edge F+36.
 
 An access in the first cycle after reset ends behaves as in any later cycle:
 
@@ -584,6 +652,20 @@ Where requests meet
      - See section Reset.
    * - Fill response with an id that has no request outstanding
      - Dropped.
+
+Partition ports
+===============
+
+The partitions rely on two rules that the top and the central partition keep
+by construction and that no partition checks. A testbench that drives a
+hardened partition directly must keep them too.
+
+- A quadrant never receives more ``l1_credit`` pulses than it has requests
+  outstanding, so it never holds more than 8 credits. An extra pulse would
+  let it send a ninth request into an 8-entry queue.
+- ``rebind`` is pulsed only while the quadrant's ``hold`` is 1 and its
+  ``hold_ack`` is 1. A pulse at any other time starts an L0 walk under
+  traffic.
 
 Revision B
 ==========

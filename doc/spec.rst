@@ -36,24 +36,56 @@ Levels and names
 
    * - Level
      - Instances
-     - Own cells (estimate)
+     - Own cells
      - Macros
    * - ``ccu_quadrant``
      - ``u_quadrant_0`` to ``u_quadrant_3``
-     - 23,000
+     - 29,688 (synthesis estimate)
      - 2 x fakeram7_64x256 (L0 data), 1 x fakeram_32x46 (L0 tag)
    * - ``ccu_central``
      - ``u_central``
-     - 19,500
+     - 19,500 (plan)
      - 8 x fakeram_256x128 (L1 data), 4 x fakeram7_64x28 (L1 tag)
    * - ``ccu_top``
      - top
-     - 10,000
+     - 10,000 (plan)
      - the five partitions
 
 The central partition is the requirements' shared partition. Both partition
-modules are hardened once and placed as blocks, so 52,500 cells are unique and
-about 121,500 are placed, with 24 SRAM macros.
+modules are hardened once and placed as blocks. The plan's estimates gave
+52,500 unique and about 121,500 placed cells. With the quadrant's synthesis
+figure in their place the count is about 59,200 unique and 148,300 placed,
+with 24 SRAM macros. The central and top figures are still the plan's.
+
+The quadrant figure comes from Yosys with ICGx1 clock gating and the ORFS
+dont-use list, before placement, so it is an estimate. The flow's own counts
+replace it when the quadrant has been placed. It is 29% above the
+requirements' 23,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Quadrant, synthesis
+     - Cells
+   * - Total with clock gating
+     - 29,688
+   * - of which flops
+     - 7,164
+   * - of which clock gates
+     - 36
+   * - Group stage (line-equality matrix)
+     - 9,131
+   * - Late queue
+     - 7,016
+   * - Operand select and registers
+     - 6,507
+   * - Miss table
+     - 4,424
+   * - Total without clock gating
+     - 43,525
+   * - Total with clock gating and the delay-driven ABC script
+     - 37,609
 
 Widths, opcodes and register addresses are in the package ``ccu_pkg``. Every
 SRAM sits behind a wrapper of our own (``ccu_sram_l0_data``,
@@ -113,7 +145,14 @@ same register decides acceptance. The top adds nothing to a ready but its port
 buffer, so what the port shows is what the logic takes. Each ready register
 also looks at its level's reset input ahead of the last reset flop, so it
 falls one edge before the rest of the logic enters reset. No port then takes
-a transfer while the logic behind it is in reset.
+a transfer while the logic behind it is in reset. In the quadrant,
+``req_ready`` is reset from the partition's ``rst_n`` pin instead of the
+quadrant's own reset register. In the top, ``cfg_ready`` and
+``fill_rsp_ready`` are reset from the top's ``rst_link_q`` copy instead of
+its third flop. All three are 0 after edge E+2 and take no transfer at E+3.
+
+At release the top's readies are 1 after edge F+3. A quadrant walks its L0
+at edges F+3 to F+34, and its ``req_ready`` is 1 after edge F+35.
 
 The quadrant pipeline
 =====================
@@ -185,24 +224,57 @@ Miss table and L1 link
 ----------------------
 
 L0 misses enter an 8-entry miss table. Each entry holds a line (15 bits), its
-state and a 256-bit buffer for the returned line, and a miss on a line already
-in the table attaches to that entry. The quadrant sends at most one L1
-request per cycle, against 8 credits that the central partition returns one
-pulse at a time. The request tag is the miss entry index, and the response
-names the entry it answers. Responses come back in any order and have no
-back-pressure, so the quadrant takes one every cycle if need be.
+state and a 256-bit buffer for the returned line. A miss on a line already in
+the table attaches to that entry, and so does a miss on the line that the pass
+just ahead has allocated. An entry goes through these states:
 
-A returned line is written into the L0 by a fill that takes two free
-consecutive slots, because the tag macro is single-port. Pass A reads the
-set's tag word at stage 2, chooses the victim and writes the data macro at
-stage 3. Pass B, the slot behind it, writes the tag word. Pass A also delivers
-the line to the oldest eligible late entry that waits on it, loading the line
-register from the miss buffer instead of the data macro. Every L1 round trip
-therefore makes progress even if the set thrashes. Other waiters retry from
-the L0 afterwards.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
 
-A pass whose tag read came before a fill write to the same set, and whose
-line then misses, retries. It never allocates a second copy of the line.
+   * - State
+     - Entered when
+   * - request
+     - a pass misses at stage 3 and no entry holds its line
+   * - outstanding
+     - its L1 request is sent
+   * - returned
+     - ``l1_rsp`` names it, and the line is in its buffer
+   * - filling
+     - its fill pass is issued
+   * - free
+     - at the edge after its fill pass has written the L0
+
+The quadrant sends at most one L1 request per cycle, for the lowest entry in
+the request state, while it holds one of its 8 credits. The central partition
+returns credits one pulse at a time. The request tag is the miss entry index,
+and the response names the entry it answers. Responses come back in any order
+and have no back-pressure, so the quadrant takes one every cycle if need be.
+A load whose first line misses sends its request in cycle 5 when a credit is
+free.
+
+Only a returned entry asks for a fill pass, and it leaves that state in the
+cycle its fill pass is issued. An entry that still asked while its first fill
+pass was in stages 1 and 2 would get a second one (finding F2).
+
+A returned line is written into the L0 by a fill pass that takes two
+consecutive slots, because the tag macro is single-port. The fill pass reads
+the set's tag word at stage 2. At stage 3 it chooses the victim and writes the
+tag word and the data macro together. The slot behind it is kept empty, so no
+stage-2 tag read meets that write. A returned entry holds ``req_ready`` low,
+which keeps the slot behind the fill pass free. For a line taken from
+``l1_rsp`` at the end of cycle r, ``req_ready`` is 0 from cycle r + 2, the
+fill pass is at stage 1 in cycle r + 3, the L0 is written at the end of
+cycle r + 5, and the load that the fill pass serves sees its late pass in
+cycle r + 8.
+
+A pass whose tag read came before a fill's tag write to its set, and whose
+line then misses, must not allocate a second copy (review case R8). Its line's
+miss entry stays in the table, and matchable, until the edge after the tag
+write. The pass therefore attaches to that entry and retries from the L0 after
+the fill, and a line never takes two ways of a set. The RTL relies on this
+merge alone. The pipeline model shows that either the merge or the plan's
+retry rule is enough (finding F3).
 
 The late path
 =============
@@ -212,27 +284,116 @@ its active lanes touch more than one line. Its remaining passes are late
 passes, each marked with ``opnd_late``. The load's final pass carries
 ``opnd_last``.
 
-The late queue has 4 entries. Each holds the load's warp, slot, 32 offsets
-(bits 15:2), active mask, pending mask and age. Late work re-enters the
-pipeline at stage 1 in a free slot, and a slot is free exactly when
-``req_ready`` was 0 in the previous cycle. The decision uses the registered
-ready, never ``req_valid``. Each late pass serves one line of one entry, and
-only the oldest late entry of each warp may take passes. This keeps the late
-passes of one warp in acceptance order.
+Late queue
+----------
 
-The ready register is set for the next cycle when all of these hold:
+The late queue has 4 entries. Every accepted load with active lanes reserves
+an entry at stage 1 and holds it through stage 3. If its first pass delivers
+all its lanes (a uniform hit) the entry is released at stage 3. Otherwise the
+load stays in the entry as a late load. An empty-mask load reserves nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Entry field
+     - Contents
+   * - warp, slot
+     - those of the load
+   * - lines, words
+     - ``offset[15:5]`` and ``offset[4:2]`` of every lane
+   * - remaining
+     - lanes not yet delivered
+   * - pending
+     - leader lanes of the lines that may take a pass, one lane per line
+       (the lowest remaining lane on it)
+   * - waiting
+     - one bit per miss entry that the load waits on, with the leader lane
+       of that line
+   * - blocked
+     - a pass found the miss table full
+   * - age
+     - older-than bits against every other entry
+
+The pipeline model keeps a state per lane (pending, in flight, waiting on miss
+entry m, done). These masks hold the same states with one leader per line. A
+divergent load can wait on several miss entries at once, so it can have
+several L1 requests outstanding.
+
+Slots and passes
+----------------
+
+Late work enters the pipeline at stage 1 in a free slot. The stage-1 slot of
+a cycle is free when ``req_ready`` was 0 in the cycle before, which is decided
+from the registered ready and never from ``req_valid``. Loads already accepted
+keep their slots, so no late work can delay a fixed delivery. A free slot goes
+to the first of these that applies:
+
+#. it stays empty when a fill pass is just ahead of it,
+#. a fill pass for the lowest returned miss entry,
+#. a late pass for the oldest candidate entry.
+
+An entry is a candidate when it is late, is the oldest late entry of its warp,
+is not blocked and has a pending leader. Fill passes go first because they
+free miss entries. A late pass takes its entry's lowest pending leader when it
+is issued, forms that lane's line at stage 1, and at stage 2 takes every
+remaining lane on the line. Only the oldest late entry of each warp takes
+passes, which keeps the late passes of one warp in acceptance order. That
+choice is registered to keep it off the issue path.
+
+When a pass misses at stage 3, its lanes wait on the line's miss entry, either
+one already in the table or a new one. If the table is full and holds no entry
+for the line, the leader goes back to pending and the entry is blocked until a
+miss entry frees. A later late pass then tries the line again.
+
+A fill pass chooses, when it is issued, the load it delivers for. This is the
+oldest late load that is the oldest of its warp and waits on the miss entry.
+Its lanes on the line are delivered from the miss buffer, which loads the line
+register instead of the data macro. Every other waiter, including one that
+attached after the choice, gets its leader back in the pending mask at the
+fill pass's stage 3 and retries from the L0. Every L1 round trip therefore
+delivers at least one line, even if the set thrashes.
+
+A late load leaves the queue at stage 3 of the pass that delivers its last
+remaining lanes, because its delivery is then certain, and ``opnd_last`` is
+set on that pass. The next late load of the same warp can be issued a pass
+two cycles later, once the registered choice has seen the release.
+
+On a quadrant with nothing else to do, a load with lanes on several lines in
+the L0 leaves the fixed pipeline at the end of cycle 3, ``req_ready`` is 0
+from cycle 5, and the first late pass is delivered in cycle 11. Each further
+line follows one cycle later.
+
+Ready rule
+----------
+
+``req_ready`` for the next cycle is 1 when all of these hold:
 
 - the quadrant is out of reset and its L0 walk has finished,
 - ``hold`` is low,
-- no late work or L0 fill wants a slot,
-- the late queue can take every load in stages 1 to 3 plus the one that may
-  be accepted in this cycle.
+- no entry is a candidate for a late pass and no miss entry is returned,
+- the free entries, plus the entry released at this edge, number at least
+  1 + (a load with active lanes at stage 1) + (a load accepted in this
+  cycle).
 
-A stream of uniform hits never goes late, so ``req_ready`` stays 1 and one
-load is accepted every cycle. Loads already accepted keep their slots, so no
-late work can delay a fixed delivery. Four late entries cover the load that
-goes late at stage 3 and the three accepted behind it before the ready
-register can fall.
+Loads at stages 2 and 3 already hold entries. The three loads on the right are
+the one at stage 1, the one accepted now and the one that the new ready may
+admit. The plan counted the queue's occupancy against the loads in stages 1 to
+3 plus one, which misses a load and lets a fifth load go late into a full
+queue (finding F1). For a stream of uniform hits the load at stage 3 releases
+its entry in every cycle, so the rule holds with 4 entries, ``req_ready``
+stays 1 and one load is accepted every cycle.
+
+The pipeline model counts the ready register where the RTL counts the load
+actually accepted (``req_valid`` and ``req_ready``). The two are equal while
+``req_valid`` is held high, and the RTL's count is exact otherwise. It has not
+been model-checked in this form. Note that both the stage-3 hit (through the
+release term) and ``req_valid`` reach the D input of the ready flop.
+
+While late loads hold entries and only wait on the L1, the rule admits fewer
+loads. Worked by hand from the rule and not model-checked, a stream of uniform
+hits is accepted in 3 of 4 cycles with one entry held, 2 of 4 with two and 1
+of 4 with three.
 
 The central partition and the L1
 ================================
@@ -297,8 +458,9 @@ In every cycle each bank picks one eligible entry from the four quadrant
 queues and the preload queue, rotating priority among the sources. A fill
 write takes the pick slot ahead of any lookup. A quadrant already chosen by
 another bank in the same cycle is skipped, so the 4x4 return crossbar
-delivers at most one line to each quadrant per cycle. The round trip from a
-quadrant's L1 request to its response is about 10 cycles (figure pending RTL).
+delivers at most one line to each quadrant per cycle. The plan puts the round
+trip from a quadrant's L1 request to its response at about 10 cycles
+(figure pending RTL).
 
 Misses and fills
 ----------------
@@ -309,6 +471,15 @@ request goes out with the bank number as its id and the line
 ``base + line index`` (a 35-bit add). The queue entry stays and retries after
 the fill has written the bank. If the fill register is busy the entry stays
 and retries later. Lookups that hit continue under a fill.
+
+A demand entry retires, and returns its credit, only on its hit or as a zero
+line, and so after any fill that it launched. A quadrant that has all its
+credits back therefore has no fill outstanding for its requests. Zero-marked
+lookups read no L1 state and are answered without waiting for a fill hold. A
+preload entry retires, and returns ``pre_credit``, when it hits or when its
+miss launches a fill. A preload that finds the fill register busy stays
+queued, and an unbound or out-of-range preload is dropped at the queue input
+with its credit returned.
 
 The fill response is always accepted, since the bank's fill register waits
 for it. It writes both data macros and the tag word, which was read at miss
@@ -326,24 +497,39 @@ The per-bank comparator of a lookup's set against the fill register, used by
 the first rule, and the flag that marks the fill as a preload are kept as
 separate signals. Revision B rewires the second rule to use the comparator.
 
-The partition raises ``hold_ack`` (a register) when ``hold`` has been seen and
-every request queue and the preload queue is empty, no fill is outstanding
-and the bank pipelines are empty.
+The partition registers ``hold`` on entry and raises ``hold_ack`` (a
+register) when the registered ``hold`` is 1, every request queue and the
+preload queue is empty, no fill is outstanding and the bank pipelines are
+empty. It rises at the second edge after ``hold`` reaches the partition at
+the earliest. Unlike a quadrant's, the central acknowledge can fall again
+during a drain, when a request sent just before a quadrant's port closed
+reaches its queue (finding F4).
 
 The status register and the slot registers beside the table are read through
-``reg_rd_*``, with the answer a fixed number of cycles after the request
-(figure pending RTL). Their contents are in *Pinfish-CCU interface*, section
-Registers.
+``reg_rd_*``. A ``reg_rd_valid`` sampled at edge X gives ``reg_rd_done`` and
+``reg_rd_data`` after edge X+1. The address is decoded into a register at
+edge X and the value is taken at edge X+1. An unbound slot's registers read 0.
+Their contents are in *Pinfish-CCU interface*, section Registers.
 
 The top level
 =============
 
-The packet decoder accepts one 64-bit packet per cycle while its ``cfg_ready``
-register is 1. READ is answered on ``cfg_rsp_*`` and is served while a
-preload runs. A PRELOAD starts the sequencer, which issues one preload lookup
-per cycle while it holds one of its 4 credits. A PRELOAD, BIND or UNBIND that
-arrives while the sequencer is busy waits, with ``cfg_ready`` low, until the
-sequencer is idle (all lines issued and all credits back).
+The configuration port registers the packet at the pins and the decoder sees
+its opcode one cycle later. ``cfg_ready`` therefore falls after every accepted
+packet, and the port takes at most one packet every two cycles. Decoding from
+the pins would put logic between the port and its registers, and every packet
+that does real work blocks the port for several cycles anyway. Opcodes other
+than the four are accepted and ignored.
+
+READ is answered on ``cfg_rsp_*`` and is served while a preload runs. The
+request reaches the central partition in cycle 3 of the packet, and the answer
+is on ``cfg_rsp_valid`` in cycle 7. A PRELOAD starts the sequencer, which
+issues one preload lookup per cycle while it holds one of its 4 credits. The
+first lookup reaches the central partition in cycle 4. A PRELOAD, BIND or
+UNBIND that arrives while the sequencer is busy waits, with ``cfg_ready`` low,
+until the sequencer is idle (all lines issued and all credits back). A
+PRELOAD with count 0 waits in the same way. ``preload_active`` is 1 while the
+sequencer is busy, and the central partition sees it one cycle later.
 
 A BIND or UNBIND drains the CCU with a four-phase handshake:
 
@@ -362,23 +548,62 @@ A BIND or UNBIND drains the CCU with a four-phase handshake:
 The last wait keeps an acknowledge left from one drain from satisfying the
 next. A quadrant raises ``hold_ack`` only when it has seen ``hold``, its ready
 has been 0 for at least one full cycle, its pipeline, late queue and miss
-table are empty, all 8 credits are back and it is not walking. It drops
-``hold_ack`` at the edge after a ``rebind`` pulse and again at the edge after
-``hold`` falls, and its port reopens when ``hold`` falls.
+table are empty, all 8 credits are back and it is not walking. For ``hold``
+sampled at edge H, ``req_ready`` is 0 after H and ``hold_ack`` can be 1 after
+H+1 at the earliest. For ``rebind`` sampled at edge R, ``hold_ack`` is 0 after
+R, the walk writes at edges R+1 to R+32 and ``hold_ack`` is 1 again after
+R+33. When ``hold`` falls, ``hold_ack`` falls at the next edge and the port
+reopens.
+
+``tbl_wr`` and the ``rebind`` pulses leave the top on the same edge through
+equal link depths, so the central partition applies the table write no later
+than any quadrant sees its rebind. The quadrants' 32-cycle walk outlasts the
+``hold_ack`` link, so the top always sees the low phase. UNBIND writes a zero
+base and size, and BIND passes its size field to the table unchanged.
+
+For a BIND accepted at edge A with the sequencer idle, ``hold`` reaches the
+partitions in cycle 3, every ``req_ready`` is 0 from cycle 4, and loads
+accepted up to edge A+3 see the old binding. On a CCU with nothing in flight
+``cfg_ready`` is 1 again in cycle 49, and 32 of those cycles are the walk.
+
+The drain is correct only because of a timing fact (finding F4). A request
+sent just before a quadrant's port closed can reach the central queue after
+the central ``hold_ack`` has risen. It must pull that acknowledge low, and the
+top must see the low, before the quadrant that sent it can finish and raise
+its own ``hold_ack``. With one link flop each way the top sees the low two
+cycles after the request enters the queue, and the quadrant's acknowledge can
+follow only after the L1 response, the fill pass and the credit, about ten
+cycles later. We therefore keep these rules:
+
+- ``hold`` reaches all five partitions on the same edge, through equal link
+  depths,
+- the central ``hold_ack`` register and the top's flop that samples it stay
+  one cycle each,
+- the request and response paths between a quadrant and the central
+  partition are never shorter than the ``hold_ack`` path.
+
+Raising the central partition's ``hold`` only after every quadrant's
+``hold_ack`` has been seen high needs no timing argument and passes in the
+message model. It costs one flop and a few cycles per drain, and we keep it in
+reserve for any change that breaks the rules above.
 
 ``hold``, ``rebind``, ``tbl_wr_*``, ``reg_rd_*``, ``pre_req_*`` and
 ``preload_active`` are top register outputs. Each crossing between the top's
 logic and a partition, and each quadrant-central link in both directions, is
 registered once in the top. These link flops are placed in the channels next
-to the partition pins.
+to the partition pins. Link flops that share an input (the reset copies and
+the ``hold`` copies) carry a keep attribute, so that synthesis does not merge
+them and every partition keeps a flop of its own.
 
 The central partition's registered ``fill_req_*`` passes a link flop into a
 4-entry FIFO beside the west pins, whose head drives ``fill_req_valid``,
 ``fill_req_id`` and ``fill_req_line`` from flops. Each bank has at most one
 fill outstanding, so four entries never overflow and the central partition
-needs no back-pressure. ``fill_rsp_ready`` is a top register, 0 in reset and
-1 otherwise. An accepted fill response is registered at the pins and passes
-one link flop to the central partition. The configuration port registers
+needs no back-pressure. A request leaving the central partition in cycle c is
+at the pins in cycle c + 2 when the FIFO is empty. ``fill_rsp_ready`` is a top
+register, 0 in reset and 1 otherwise. An accepted fill response is registered
+at the pins and passes one link flop to the central partition, which it
+reaches two cycles after the handshake. The configuration port registers
 (``cfg_packet`` input register, ``cfg_ready``, ``cfg_rsp_valid`` and
 ``cfg_rsp_data``) sit within 20 µm of the west pins.
 
@@ -386,6 +611,228 @@ Scheduler and operand ports go straight to the quadrant ports, with the port
 buffer that the flow adds at each top port. ``scan_in[8N+7:8N]`` and
 ``scan_out[8N+7:8N]`` belong to quadrant N, ``[39:32]`` to the central
 partition, and ``scan_out[43:40]`` are the top's own chains.
+
+Protocol models
+===============
+
+The ordering and replay rules of the late path, the miss table, the L1 and
+the drain were model-checked in Murphi before their RTL was written. The two
+models are in ``model/``. ``ccu_pipeline.m`` (846 lines) follows one
+quadrant's pipeline and one L1 bank cycle by cycle. ``ccu_messages.m``
+(811 lines) interleaves the messages between the top, the partitions and the
+L2. ``make model`` runs both with rumur on 4 threads, together with a
+throughput configuration and six variants that must fail, each showing that
+one check can fail. The whole run takes about 9 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 12 8 22
+
+   * - Run
+     - Configuration
+     - States
+     - Time
+     - Result
+   * - ``pipeline``
+     - 3 loads, 2 warps, 2 lanes
+     - 698,591
+     - 180 s
+     - pass
+   * - ``pipeline_stream``
+     - 4 late entries, a uniform L0 hit offered in every cycle
+     - 2,557
+     - < 1 s
+     - pass, ``req_ready`` never falls
+   * - ``pipeline_literal_ready``
+     - ready rule as the plan stated it
+     - 51,330
+     - 1 s
+     - finds a late queue overflow
+   * - ``pipeline_no_r8_rule``
+     - neither the merge nor the retry rule
+     - 212,426
+     - 5 s
+     - finds an L0 line in a second way
+   * - ``pipeline_no_warp_order``
+     - late passes without per-warp order
+     - 11,359
+     - < 1 s
+     - finds a late pass that overtakes its warp's older late load
+   * - ``messages``
+     - 2 loads, 3 packets, 1 reset
+     - 3,344,064
+     - 179 s
+     - pass
+   * - ``messages_no_preload_guard``
+     - neither preload guard
+     - 25,868
+     - < 1 s
+     - finds a table write with traffic in flight
+   * - ``messages_two_phase``
+     - release without the wait for low acknowledges
+     - 36,974
+     - < 1 s
+     - finds a table write without hold and acknowledge
+   * - ``messages_slow_central_ack``
+     - central acknowledge without the timing of F4
+     - 68,921
+     - 1 s
+     - finds a table write without hold and acknowledge
+   * - ``messages_central_hold_last``
+     - central ``hold`` raised last, no timing assumption (not in the
+       default run)
+     - 3,384,466
+     - 188 s
+     - pass
+
+State counts change by a few percent from run to run (3.34 to 3.42 million
+for ``messages``), because rumur's symmetry reduction is heuristic across
+threads. About 90% of each main run is rumur's liveness check, which is
+single-threaded. Liveness here means that from every reachable state a
+completed state stays reachable. That rules out deadlock and any loop that
+cannot be left, but it does not prove completion under every unfair schedule.
+
+Pipeline model
+--------------
+
+The pipeline model holds one quadrant (stages 1 to 6, a late queue of 2, a
+miss table of 2 with its credits, an L0 of 2 sets of 2 ways with lines 0, 1
+and 2 in set 0 and line 3 in set 1), the link flops and one L1 bank (a request
+queue of 2, the pick, tag, compare, data and crossbar stages, one fill
+register, 2 sets of 2 ways). The L2 answers 1 to 3 cycles after the fill
+leaves. The model starts warm, with line 0 in the L0 and lines 0, 1 and 3 in
+the L1.
+
+It checks that no line is in two ways of an L0 or L1 set, that every lane is
+delivered exactly once with its own line, that ``opnd_last`` marks exactly
+the final pass, the per-warp order of late passes, that the late queue never
+overflows, that a fill pass always keeps its second slot, that ``l1_rsp``
+comes only for a requesting entry, that no credit or queue overflows, and that
+every accepted load completes. No stage stalls, so the uniform-hit latency is
+fixed by construction. What protects it is the slot rules (late work only in
+slots after ``req_ready`` was 0, and the fill pass's second slot) together
+with the ``pipeline_stream`` run.
+
+It leaves out hold, rebind, the walk and reset, zero lines, preloads, more
+than one quadrant (and so the crossbar arbitration), two or four banks, and
+the top's fill FIFO and pin stages, which are folded into the 1 to 3 cycle
+L2. It has 2 lanes, and leaves out loads with only lane 1 active or with both
+lanes on one line, which behave as loads of lane 0 alone. It does not start
+cold.
+
+Message model
+-------------
+
+The message model holds two quadrants (load slots, miss table, credits and
+L0 lines with data), the central partition (a request queue per quadrant
+indexed by the miss tag, a preload queue with one credit, the binding of one
+slot, two banks of one L1 way each, and their fill registers), the top
+(decoder, four-phase drain and preload sequencer), an L2 that answers in any
+order, and one reset at any time. Every link flop is a step of its own. A
+level may change again only after the far side has seen it, so no edge is
+lost. Data values name the binding (base) and the line.
+
+It checks that every delivered line belongs to the binding in force when its
+load was accepted, that no L1 line, and outside a rebind no L0 line, belongs
+to another binding, that nothing is in flight anywhere at ``tbl_wr`` and the
+central partition then sees ``hold`` with its own ``hold_ack`` high, that
+``rebind`` comes only under ``hold`` and ``hold_ack``, that no fill response
+comes without a fill, that no line is filled twice into an L0 or a bank, that
+no queue or credit overflows, and that every load completes and every drain
+and PRELOAD finishes. A message that a state does not expect is an error.
+
+It leaves out L0 capacity and eviction, cycle timing inside a partition, slot
+size (a line out of range behaves as an unbound one), READ and the status
+register, more than one slot, revision B's set-only preload hold (each bank
+has one set), more than one preload credit (the design has four) and more
+than 2 loads per run (3 loads reach 23 million states). A BIND always moves
+the slot to the other base, and a PRELOAD uses one of three first and count
+pairs, which run to the end of the slot or cover two lines.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - Case
+     - Finding
+     - Decision
+   * - F1
+     - The ready rule as the plan stated it misses one load. Five divergent
+       loads accepted in cycles 0 to 4, each with lane 0 on a line in the L0
+       and lane 1 on another line, all go late at stage 3 while
+       ``req_ready`` falls only for cycle 5, and the fifth enters a full
+       queue at the end of cycle 7.
+     - The ready rule counts the load at stage 1, the load accepted now and
+       the one the new ready may admit against the free entries (section
+       Ready rule). Design fault M1.
+   * - F2
+     - A miss entry that still asks for a fill pass while its first fill
+       pass is in stages 1 and 2 gets a second one, which reads a freed
+       entry or writes the line into a second way.
+     - An entry leaves the returned state when its fill pass is issued, and
+       only returned entries ask for one. Design fault M2.
+   * - F3
+     - A load that misses a line whose fill pass is in stages 1 or 2 read
+       the tag word before the fill's tag write. With neither the merge nor
+       the retry rule it allocates a second miss entry, and the line lands
+       in two ways of the set (review case R8).
+     - Either rule alone is enough. The RTL keeps the merge: an entry stays
+       matchable until the edge after its tag write.
+   * - F4
+     - The central ``hold_ack`` can rise, fall and rise again in one drain.
+       Without the timing of the link flops, a stale high acknowledge lets
+       a second BIND write the table while a preload fill is outstanding,
+       and a line of the old binding enters the L1 after the valid clear.
+     - The timing rules of section The top level, with the central
+       ``hold`` raised last in reserve. Design fault M3.
+   * - F5
+     - A BIND after an unfinished PRELOAD is safe with either of the plan's
+       two guards (the sequencer idle before ``hold``, and a central
+       acknowledge that waits for an empty preload queue and every fill).
+       With neither, the table is written with a preload fill outstanding.
+     - Both guards stay (review case S2).
+   * - F6
+     - Without the wait for every acknowledge to be seen low, a second
+       BIND's drain is satisfied by the first drain's acknowledges and the
+       table is written before any partition has seen the new ``hold``.
+     - The four-phase release stays (review case S3).
+
+Two further runs found nothing within the model's bounds. With the fill
+pass's own delivery removed, so that every waiter retries from the L0, no
+livelock appeared. The liveness check shows only that completion stays
+reachable, so the delivery stays as the guarantee of progress when a set
+thrashes. With late passes ahead of fill passes in the free-slot priority no
+livelock appeared either, and fill passes stay first because they free miss
+entries.
+
+Decisions and the RTL
+---------------------
+
+Where the plan was silent, the models' writer had to decide, and those
+decisions are part of the design. They are described where they apply: the
+late-queue bookkeeping, free-slot priority, fill-pass delivery, retirement and
+full miss table in section The late path, the miss entry states in section
+Miss table and L1 link, queue retirement and zero lookups in section Misses
+and fills, and the shared edge of ``tbl_wr`` and ``rebind`` in section The
+top level. The message model also fixed that the bound bits are control flops
+reset to unbound, so every load returns zero lines after reset until a BIND.
+
+The models check the protocol, not the RTL, and the RTL differs from them in
+three places:
+
+- The ready rule counts the load accepted in the cycle where the pipeline
+  model counts the ready register (section Ready rule).
+- The late queue keeps one pending leader per line where the pipeline model
+  keeps a state per lane. The model picks a late pass's load at stage 1 and
+  drops a pass that finds nothing pending at stage 2, while the RTL takes the
+  leader when the pass is issued, so that case cannot arise.
+- The RTL prevents a second copy of a line by the merge alone (F3).
+
+The bench runs named in *Pinfish-CCU design review* carry the findings to the
+RTL.
 
 Floorplan
 =========
@@ -429,7 +876,9 @@ inside the utilization, as the OpenROAD floorplan does. Each partition is a
 The floorplan script snaps these to the placement grid (0.054 µm sites,
 0.27 µm rows). The outlines are replaced at RTL freeze by outlines computed in
 the same way from the measured synthesized area, and then join the locked
-limits.
+limits. At 0.14 µm² per cell the quadrant's synthesized 29,688 cells take
+4,156.3 µm², so the first outline would hold the quadrant at
+7,336.6 / 13,913.7 = 53% utilization instead of 46%.
 
 Die
 ---
@@ -693,6 +1142,13 @@ figures below.
      - 30 + 80 + 30
      - 860
 
+The quadrant's late path adds two paths that the table does not list. Before
+placement its longest path is 758 ps, from the late queue's pending masks
+through the late-pass choice to the leader line at stage 1. The ready flop
+takes ``req_valid`` and the stage-3 hit through the room compare (section
+Ready rule). The ``req_valid`` part must fit in the 490 ps that the port
+budget leaves inside the quadrant (section Port budgets).
+
 The tag stages hold no more than the compare, the way select and the address
 route. The central compare stage also carries the hold terms, which
 revision B's change 1 extends by one gate. We close that path in the base with
@@ -901,20 +1357,89 @@ RTL's author. It runs all four quadrants at once against an L2 crossbar model
 (``tb/ccu_l2_model.sv``) that answers fills in any order and is reset by the
 same ``rst_n``. The macro models are in ``tb/models``.
 
-The workload run issues uniform loads that hit in every quadrant and cycle,
-prints ``FIGURE operand_bytes_per_cycle`` (at least 512) and
-``FIGURE uniform_hit_latency_cycles`` (the largest seen, at most 6), and
-gives the activity for power. Other runs cover the late order, drains under
-traffic, reset in mid-traffic with an access in the first cycle after reset
-ends, unbound and out-of-range slots, miss collisions, preloads and the refill
-rate. *Pinfish-CCU design review* names the run that covers each fault found
-in review.
+The bench takes the run name as ``+test=NAME``. Every run checks each
+delivered lane, the cycle-6 rule and the per-warp order of late passes against
+the reference model.
 
-Two Murphi models are checked before the late path, miss and L1 RTL: one of
-the miss, fill, rebind and preload messages, and one of the L0 and L1 lookup
-and fill pipelines, cycle by cycle. ``make model`` runs them. Their findings,
-the decisions their writer made and what each model leaves out are recorded
-in this section when they have run, and each counterexample becomes a test.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - uniform L0 hits in every quadrant and cycle for 2,000 cycles. It fails
+       on any quadrant-cycle without an accepted load and prints
+       ``FIGURE operand_bytes_per_cycle`` (at least 512),
+       ``FIGURE uniform_hit_latency_cycles`` (the largest seen, at most 6)
+       and the window used for power.
+   * - ``late_order``
+     - 8,000 cycles of uniform hits mixed with divergent loads of 2 and 32
+       lines, misses, a miss followed by a hit of the same warp, and
+       empty-mask loads. Every uniform hit is asserted at 6 cycles.
+   * - ``fill_stress``
+     - L1 misses under fill back-pressure (``fill_req_ready`` low for up to
+       40 cycles), responses out of order, back-to-back loads to one missing
+       line and two lines of one L0 set in one load.
+   * - ``preload``
+     - a PRELOAD overlapping demand misses with STATUS reads, a BIND while a
+       64-line PRELOAD runs, preloads past the size, past index 2047, of an
+       unbound slot and of count 0, register reads and ignored opcodes.
+   * - ``rebind``
+     - BIND, UNBIND and back-to-back BINDs in traffic, with slot register
+       reads. Each load must see the binding on its side of the drain, and
+       ``req_ready`` must be low for at least 32 cycles in each drain.
+   * - ``reset``
+     - four resets in traffic, 8 to 20 cycles long, with fills outstanding,
+       inside a rebind and during a preload, stray fill responses after
+       reset, and a load and a packet waiting in the first ready cycle.
+   * - ``refill``
+     - a sweep of preloaded lines with every lane on its own line, so every
+       line misses the L0 and hits the L1. It prints
+       ``FIGURE refill_lines_per_cycle``.
+   * - ``random``
+     - 15,000 cycles of random loads and packets with one reset, run with
+       seeds 1 and 2.
+   * - ``directed``
+     - the case files listed in ``tests/cases/directed.list``, below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52
+
+   * - Case file
+     - Content
+   * - ``r8_same_line.case``
+     - back-to-back loads to one missing line, then hits on every line of
+       the set, which a second copy of the line would have evicted
+   * - ``r8_same_set.case``
+     - missing lines of one L0 set in one load, and a load of 32 lines of
+       one set, so the set thrashes
+   * - ``late_hit.case``
+     - hits of a warp while its miss waits in the late queue, and uniform
+       hits in every cycle behind a 32-line load that misses
+   * - ``empty_mask.case``
+     - empty-mask loads alone and between late loads of the same warp
+   * - ``unbound.case``
+     - an unbound slot, the last line inside a size and lines beyond it,
+       their zero lines hitting in the L0, then the same loads after a BIND
+   * - ``bind_during_preload.case``
+     - a BIND while a 64-line PRELOAD runs, with the preloaded lines
+       fetched under the old base
+   * - ``back_to_back_binds.case``
+     - five BIND and UNBIND packets with no gap, loads before, between and
+       after
+   * - ``registers.case``
+     - STATUS, slot and unmapped registers, and a base that wraps at the top
+       of the line space
+
+The bench sees only the ports. The internal checks proposed with the model
+findings (at most one L0 way hit, one tag write per returned line, nothing in
+flight at a table write) are not in it, and the counterexamples of F1, F3 (at
+each offset around the fill) and F4 are not yet directed cases. The random
+and stress runs cover those situations without aiming at them.
+
+The protocol models are described in section Protocol models.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for each
 partition and for the top. Scripts of our own cover what it does not measure:
