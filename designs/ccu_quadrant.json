@@ -37,7 +37,7 @@
     "plusargs": [
       "+test=workload",
       "+test=late_order",
-      "+test=fill_stress",
+      "+test=fill_stress +length=12000",
       "+test=preload",
       "+test=rebind",
       "+test=reset",

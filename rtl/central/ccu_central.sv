@@ -2,7 +2,7 @@
 module ccu_central
   import ccu_pkg::*;
 #(
-  parameter int L1_BANKS = 4
+  parameter int L1_BANKS = 2
 ) (
   input  logic          clk,
   input  logic          rst_n,
