@@ -28,12 +28,15 @@ module ccu_l2_model
   longint      due_cycle [4];
   bit          presenting = 0;
   bit          presenting_stray = 0;
+  bit          stray_from_list = 0;
+  logic [1:0]  stray_id = '0;
   int          presented_id = 0;
   int          stall_left = 0;
   longint      cycle = 0;
   longint      last_reset_cycle = -100;
   bit          request_waiting = 0;
   int          stray_left = 0;        // responses to send for ids with no request
+  logic [1:0]  stray_ids [$];         // each sent while its own id has no request outstanding
   logic [1:0]  waiting_id = '0;
   logic [34:0] waiting_line = '0;
 
@@ -89,6 +92,7 @@ module ccu_l2_model
         pending[id] = 0;
       presenting = 0;
       presenting_stray = 0;
+      stray_ids.delete();
       request_waiting = 0;
       stall_left = 0;
       last_reset_cycle = cycle;
@@ -142,13 +146,24 @@ module ccu_l2_model
       end
 
       // STRAY RESPONSES
-      // Sent only while the CCU cannot have a fill outstanding, so it must drop them.
+      // Counted ones go only while no request is outstanding, listed ones while their own id has
+      // none. The CCU must drop both.
       if (presenting_stray && fill_rsp_valid && fill_rsp_ready) begin
         presenting_stray = 0;
-        stray_left--;
+        if (stray_from_list)
+          void'(stray_ids.pop_front());
+        else
+          stray_left--;
       end
-      if (!presenting && !presenting_stray && stray_left > 0 && outstanding() == 0)
+      if (!presenting && !presenting_stray && stray_left > 0 && outstanding() == 0) begin
         presenting_stray = 1;
+        stray_from_list = 0;
+        stray_id = 2'(stray_left);
+      end else if (!presenting && !presenting_stray && stray_ids.size() > 0 && !pending[stray_ids[0]]) begin
+        presenting_stray = 1;
+        stray_from_list = 1;
+        stray_id = stray_ids[0];
+      end
 
       // RESPONSE CHOICE
       // Any due id may answer first, so responses come back out of order.
@@ -165,7 +180,7 @@ module ccu_l2_model
       end
       if (presenting_stray) begin
         fill_rsp_valid <= 1'b1;
-        fill_rsp_id <= 2'(stray_left);
+        fill_rsp_id <= stray_id;
         fill_rsp_data <= {8{random_word()}};
       end else begin
         fill_rsp_valid <= presenting;

@@ -28,10 +28,12 @@ module ccu_ref_model
   input  logic          cfg_rsp_valid,
   input  logic [31:0]   cfg_rsp_data,
 
-  // FILL REQUESTS
+  // FILL PORT
   input  logic          fill_req_valid,
   input  logic          fill_req_ready,
-  input  logic [34:0]   fill_req_line
+  input  logic [1:0]    fill_req_id,
+  input  logic [34:0]   fill_req_line,
+  input  logic          fill_rsp_valid
 );
 
   // SETTINGS
@@ -85,6 +87,51 @@ module ccu_ref_model
   int          longest_hit_latency = 0;
   int          longest_latency = 0;
   longint unsigned fills_checked = 0;
+  longint unsigned fills_traced = 0;
+  int          quiet_rebinds = 0;
+
+  // QUIET CCU
+  // Exact drain and preload figures hold only for a CCU with nothing in flight.
+  longint      last_activity = 0;
+  bit          sequencer_quiet = 1;      // no PRELOAD since the sequencer was last known idle
+  longint      last_preload = -1;
+  bit          window_quiet = 0;
+  bit          window_sequencer_idle = 0;
+  longint      cfg_low_from = -1;        // cfg_ready must be 0 in these cycles
+  longint      cfg_low_to = -1;
+  longint      cfg_high_at = -1;         // and 1 again in this one
+  string       cfg_timing_what = "";
+
+  // OUTPUTS BETWEEN TRANSFERS
+  bit            outputs_started = 0;
+  bit            pass_seen [4];
+  logic          held_last [4];
+  logic          held_late [4];
+  logic [5:0]    held_warp [4];
+  logic [31:0]   held_mask [4];
+  logic [1023:0] held_data [4];
+  bit            answer_seen = 0;
+  logic [31:0]   held_answer = '0;
+  bit            head_known = 0;
+  logic [36:0]   head_before = '0;
+  bit            head_before_valid = 0;
+  bit            head_before_taken = 0;
+  bit            head_values [logic [36:0]];
+  int            head_fresh_left = 0;
+
+  // L1 CONTENTS
+  bit          l1_valid [256][4];
+  logic [14:0] l1_line [256][4];
+  logic [1:0]  l1_pointer [256];
+  bit          l1_unknown [256];
+
+  typedef struct {
+    longint      cycle;
+    logic [1:0]  id;
+    logic [34:0] line;
+  } fill_note_t;
+
+  fill_note_t  window_fills [$];         // placed when the rebind window closes
 
   initial begin
     for (int slot = 0; slot < 16; slot++) begin
@@ -97,6 +144,15 @@ module ccu_ref_model
       low_start[q] = -1;
       drain_start[q] = -1;
       drain_end[q] = -1;
+      pass_seen[q] = 0;
+    end
+    for (int set = 0; set < 256; set++) begin
+      l1_pointer[set] = '0;
+      for (int way = 0; way < 4; way++) begin
+        l1_valid[set][way] = 0;
+        l1_line[set][way] = '0;
+      end
+      l1_unknown[set] = 0;
     end
   end
 
@@ -277,17 +333,19 @@ module ccu_ref_model
     logic [31:0] expected;
     logic [31:0] mask;
     reads_answered++;
-    if (read_latency < 0)
-      read_latency = int'(cycle - read_cycle);
-    else if (read_latency != int'(cycle - read_cycle))
-      bench_error($sformatf("READ of %h answered %0d cycles after acceptance, earlier READs took %0d",
-                            read_address, cycle - read_cycle, read_latency));
+    read_latency = int'(cycle - read_cycle);
+    if (read_latency != 7)
+      bench_error($sformatf("READ of %h answered in cycle %0d after acceptance, expected cycle 7",
+                            read_address, read_latency));
     if (read_address == 8'h00) begin
       last_status = cfg_rsp_data;
       mask = read_mask;
       expected = read_value;
-      if (cfg_rsp_data[6:4] > 3'd4)
-        bench_error($sformatf("status register reports %0d fills outstanding", cfg_rsp_data[6:4]));
+      if (int'(cfg_rsp_data[6:4]) > L1_BANKS)
+        bench_error($sformatf("status register reports %0d fills outstanding with %0d L1 banks",
+                              cfg_rsp_data[6:4], L1_BANKS));
+      if (!cfg_rsp_data[0] && read_cycle > last_preload)
+        sequencer_quiet = 1;
     end else if (read_address[7:4] == 4'h1 || read_address[7:4] == 4'h2) begin
       mask = 32'hffff_ffff;
       expected = slot_register(read_address, read_binding);
@@ -300,13 +358,40 @@ module ccu_ref_model
                             read_address, cfg_rsp_data, expected, mask));
   endfunction
 
+  function automatic bit ccu_quiet();
+    if (!sequencer_quiet || outstanding() != 0 || cycle - last_activity < 24)
+      return 0;
+    for (int q = 0; q < 4; q++)
+      if (!req_ready[q])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void expect_cfg_timing(int low_cycles, string what);
+    cfg_low_from = cycle + 1;
+    cfg_low_to = cycle + longint'(low_cycles);
+    cfg_high_at = cycle + longint'(low_cycles) + 1;
+    cfg_timing_what = what;
+  endfunction
+
   function automatic void take_packet();
     logic [3:0] slot;
     slot = cfg_packet[59:56];
     if (read_waiting)
       bench_error($sformatf("packet %h accepted before the READ of %h was answered", cfg_packet, read_address));
     case (cfg_packet[63:60])
+      4'h3: begin
+        if (sequencer_quiet)
+          expect_cfg_timing(1, "PRELOAD with the sequencer idle");
+        sequencer_quiet = 0;
+        last_preload = cycle;
+        last_activity = cycle;
+      end
       4'h1, 4'h2: begin
+        window_quiet = ccu_quiet();
+        window_sequencer_idle = sequencer_quiet;
+        window_fills.delete();
+        last_activity = cycle;
         table_next = table_now;
         if (cfg_packet[63:60] == 4'h1)
           table_next[slot] = '{bound: 1'b1, base: cfg_packet[34:0], size: cfg_packet[55:44]};
@@ -330,6 +415,7 @@ module ccu_ref_model
         read_binding = table_now[cfg_packet[3:0]];
         read_cycle = cycle;
         expect_cfg_low = 1;
+        expect_cfg_timing(7, "READ");
       end
       default: ;
     endcase
@@ -339,10 +425,44 @@ module ccu_ref_model
   function automatic void close_window();
     int q;
     bit wanted;
+    longint split;
     for (q = 0; q < 4; q++)
       if (drain_start[q] < 0)
         bench_error($sformatf("q%0d: req_ready was never low for 32 cycles in a row during the rebind from cycle %0d; the L0 walk needs 32",
                               q, window_start));
+
+    // DRAIN FIGURES
+    for (q = 0; q < 4; q++)
+      if (window_sequencer_idle && drain_start[q] > window_start + 4)
+        bench_error($sformatf("q%0d: req_ready was 1 in cycle %0d of a BIND or UNBIND that found the sequencer idle, and must be 0 from cycle 4",
+                              q, drain_start[q] - window_start - 1));
+    if (window_quiet) begin
+      quiet_rebinds++;
+      if (cycle - window_start != 49)
+        bench_error($sformatf("BIND or UNBIND accepted on an idle CCU in cycle %0d: cfg_ready is 1 again in cycle %0d, expected 49",
+                              window_start, cycle - window_start));
+      for (q = 0; q < 4; q++)
+        if (drain_start[q] >= 0 && drain_start[q] != window_start + 4)
+          bench_error($sformatf("q%0d: req_ready fell in cycle %0d of a BIND or UNBIND on an idle CCU, expected cycle 4",
+                                q, drain_start[q] - window_start));
+    end
+
+    // L1 REPLAY
+    // Fills up to the first reopened port belong to the old binding, later ones to the new.
+    split = cycle;
+    for (q = 0; q < 4; q++)
+      if (drain_end[q] >= 0 && drain_end[q] < split)
+        split = drain_end[q];
+    foreach (window_fills[index])
+      if (window_fills[index].cycle <= split)
+        l1_fill(window_fills[index].id, window_fills[index].line, table_now);
+    l1_clear();
+    foreach (window_fills[index])
+      if (window_fills[index].cycle > split)
+        l1_fill(window_fills[index].id, window_fills[index].line, table_next);
+    window_fills.delete();
+    sequencer_quiet = 1;
+
     foreach (window_list[index]) begin
       load_record load;
       load = window_list[index];
@@ -375,6 +495,72 @@ module ccu_ref_model
     return 0;
   endfunction
 
+  // L1 REPLAY
+  // Each fill request is placed in a copy of the L1 tags. The victim is the lowest invalid way,
+  // else the way that the set's pointer names, and the pointer then names the way after the
+  // victim. The CCU never fetches a line that it holds, so a request for a line of the copy is
+  // an error. A global line that two slots map into one bank cannot be traced, and the sets it
+  // may fall in go unchecked until the next clear.
+  function automatic void l1_clear();
+    for (int set = 0; set < 256; set++) begin
+      for (int way = 0; way < 4; way++)
+        l1_valid[set][way] = 0;
+      l1_unknown[set] = 0;
+    end
+  endfunction
+
+  function automatic void l1_fill(logic [1:0] id, logic [34:0] global_line, binding_t table_view [16]);
+    logic [14:0] owners [$];
+    logic [14:0] line;
+    logic [34:0] index;
+    int banks_seen;
+    int set;
+    int victim;
+    banks_seen = 0;
+    for (int slot = 0; slot < 16; slot++) begin
+      index = global_line - table_view[slot].base;
+      if (table_view[slot].bound && index < 35'd2048 && {1'b0, index[10:0]} < table_view[slot].size) begin
+        banks_seen++;
+        if (index[L1_BANK_BITS-1:0] == id[L1_BANK_BITS-1:0])
+          owners.push_back({4'(slot), index[10:0]});
+      end
+    end
+    if (int'(id) >= L1_BANKS) begin
+      bench_error($sformatf("fill request with id %0d, but the L1 has %0d banks", id, L1_BANKS));
+      return;
+    end
+    if (banks_seen == 0)
+      return;
+    if (owners.size() == 0) begin
+      bench_error($sformatf("fill request id %0d for global line %h, which no bound slot maps into bank %0d",
+                            id, global_line, id));
+      return;
+    end
+    if (owners.size() > 1) begin
+      foreach (owners[k])
+        l1_unknown[owners[k][7:0]] = 1;
+      return;
+    end
+    line = owners[0];
+    set = int'(line[7:0]);
+    if (l1_unknown[set])
+      return;
+    for (int way = 0; way < 4; way++)
+      if (l1_valid[set][way] && l1_line[set][way] == line) begin
+        bench_error($sformatf("fill request for global line %h (slot %0d line %0d), which the L1 still holds in way %0d of its set",
+                              global_line, line[14:11], line[10:0], way));
+        return;
+      end
+    victim = int'(l1_pointer[set]);
+    for (int way = 3; way >= 0; way--)
+      if (!l1_valid[set][way])
+        victim = way;
+    l1_valid[set][victim] = 1;
+    l1_line[set][victim] = line;
+    l1_pointer[set] = 2'(victim + 1);
+    fills_traced++;
+  endfunction
+
   function automatic void reset_state();
     for (int q = 0; q < 4; q++) begin
       dropped += loads[q].size();
@@ -388,6 +574,91 @@ module ccu_ref_model
     window_list.delete();
     read_waiting = 0;
     expect_cfg_low = 0;
+    l1_clear();
+    window_fills.delete();
+    sequencer_quiet = 1;
+    cfg_high_at = -1;
+    cfg_low_to = -1;
+  endfunction
+
+  // OUTPUTS BETWEEN TRANSFERS
+  // While a valid is 0 its outputs hold the last transfer. The one exception is edge E+3, at which
+  // a level enters reset: a register may still load there without a valid, and the value sampled
+  // at E+4 (the fifth low sample) is held from then on. Checks start at the power-up reset.
+  function automatic logic [1023:0] lane_bits(logic [31:0] mask);
+    logic [1023:0] bits;
+    for (int i = 0; i < 32; i++)
+      bits[32*i +: 32] = {32{mask[i]}};
+    return bits;
+  endfunction
+
+  function automatic void check_held_outputs();
+    bit reload;
+    logic [36:0] head;
+    reload = !rst_n && reset_low == 5;
+    if (reload) begin
+      outputs_started = 1;
+      head_fresh_left += 3;
+    end
+    if (!outputs_started)
+      return;
+
+    // operands
+    for (int q = 0; q < 4; q++) begin
+      if (pass_seen[q] && !opnd_valid[q] && !reload
+          && (opnd_last[q] != held_last[q] || opnd_late[q] != held_late[q] || opnd_warp[q] != held_warp[q]
+              || opnd_mask[q] != held_mask[q] || opnd_data[q] != held_data[q]))
+        bench_error($sformatf("q%0d: operand outputs changed while opnd_valid is 0 (mask %h last %0d late %0d warp %0d, held mask %h last %0d late %0d warp %0d)%s",
+                              q, opnd_mask[q], opnd_last[q], opnd_late[q], opnd_warp[q], held_mask[q], held_last[q],
+                              held_late[q], held_warp[q], difference(opnd_data[q], held_data[q])));
+      if (opnd_valid[q])
+        pass_seen[q] = 1;
+      if (opnd_valid[q] || reload) begin
+        held_last[q] = opnd_last[q];
+        held_late[q] = opnd_late[q];
+        held_warp[q] = opnd_warp[q];
+        held_mask[q] = opnd_mask[q];
+        held_data[q] = opnd_data[q];
+      end
+      if (pass_seen[q] && (opnd_data[q] & ~lane_bits(opnd_mask[q])) != '0)
+        bench_error($sformatf("q%0d: opnd_data is not zero in lanes outside opnd_mask %h (valid %0d)%s", q, opnd_mask[q],
+                              opnd_valid[q], difference(opnd_data[q] & ~lane_bits(opnd_mask[q]), '0)));
+    end
+
+    // register answer
+    if (answer_seen && !cfg_rsp_valid && !reload && cfg_rsp_data != held_answer)
+      bench_error($sformatf("cfg_rsp_data changed from %h to %h while cfg_rsp_valid is 0", held_answer, cfg_rsp_data));
+    if (cfg_rsp_valid)
+      answer_seen = 1;
+    if (cfg_rsp_valid || reload)
+      held_answer = cfg_rsp_data;
+
+    // Fill request head. When the last request leaves, the head takes the old contents of the
+    // second FIFO entry: an earlier request, or one of the three values that the other entries
+    // held from power-up or from a reset.
+    head = {fill_req_id, fill_req_line};
+    if (!head_known || reload) begin
+      head_known = 1;
+      head_values[head] = 1;
+    end else if (!fill_req_valid && head_before_valid && head_before_taken) begin
+      if (!head_values.exists(head)) begin
+        if (head_fresh_left > 0) begin
+          head_fresh_left--;
+          head_values[head] = 1;
+        end else begin
+          bench_error($sformatf("fill_req_id %0d and fill_req_line %h after the last request left are neither an earlier request nor a value left from power-up or reset",
+                                fill_req_id, fill_req_line));
+        end
+      end
+    end else if (!fill_req_valid && !head_before_valid && head != head_before) begin
+      bench_error($sformatf("fill_req_id and fill_req_line changed from %0d %h to %0d %h while fill_req_valid is 0",
+                            head_before[36:35], head_before[34:0], fill_req_id, fill_req_line));
+    end
+    if (fill_req_valid)
+      head_values[head] = 1;
+    head_before = head;
+    head_before_valid = fill_req_valid;
+    head_before_taken = fill_req_valid && fill_req_ready;
   endfunction
 
   // MONITOR
@@ -408,6 +679,9 @@ module ccu_ref_model
       if (reset_high == 5)
         in_reset = 0;
     end
+    check_held_outputs();
+    if (in_reset)
+      last_activity = cycle;
 
     // The CCU is in reset from the fifth low sample of rst_n to the fourth high sample after it.
     if (!in_reset) begin
@@ -416,6 +690,22 @@ module ccu_ref_model
       if (expect_cfg_low && cfg_ready)
         bench_error("cfg_ready is 1 in the cycle after a BIND, UNBIND or READ was accepted");
       expect_cfg_low = 0;
+      if (cycle >= cfg_low_from && cycle <= cfg_low_to && cfg_ready)
+        bench_error($sformatf("cfg_ready is 1 in cycle %0d of a %s, expected 0 up to cycle %0d",
+                              cycle - cfg_low_from + 1, cfg_timing_what, cfg_low_to - cfg_low_from + 1));
+      if (cycle == cfg_high_at && !cfg_ready)
+        bench_error($sformatf("cfg_ready is 0 in cycle %0d of a %s, expected 1", cfg_high_at - cfg_low_from + 1,
+                              cfg_timing_what));
+      for (int q = 0; q < 4; q++)
+        if ((req_valid[q] && req_ready[q]) || opnd_valid[q])
+          last_activity = cycle;
+      if (fill_req_valid || fill_rsp_valid)
+        last_activity = cycle;
+      if (window_open && (fill_req_valid || fill_rsp_valid))
+        window_quiet = 0;
+      for (int q = 0; q < 4; q++)
+        if (window_open && req_valid[q] && req_ready[q])
+          window_quiet = 0;
       if (window_open)
         for (int q = 0; q < 4; q++)
           if (!req_ready[q] && low_start[q] < 0) begin
@@ -485,6 +775,10 @@ module ccu_ref_model
         fills_checked++;
         if (!fill_line_bound(fill_req_line, table_now) && !(window_open && fill_line_bound(fill_req_line, table_next)))
           bench_error($sformatf("fill request for global line %h, which no bound slot covers", fill_req_line));
+        if (window_open)
+          window_fills.push_back('{cycle: cycle, id: fill_req_id, line: fill_req_line});
+        else
+          l1_fill(fill_req_id, fill_req_line, table_now);
       end
     end
   end

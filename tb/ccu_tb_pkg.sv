@@ -1,5 +1,10 @@
 package ccu_tb_pkg;
 
+  // L1 ORGANISATION
+  // The top builds the central partition with its default of two banks.
+  localparam int L1_BANKS = 2;
+  localparam int L1_BANK_BITS = 1;
+
   // ERROR LOG
   int error_count = 0;
   longint cycle_now = 0;

@@ -179,7 +179,9 @@ module ccu_top_tb;
     .cfg_rsp_data    (cfg_rsp_data),
     .fill_req_valid  (fill_req_valid),
     .fill_req_ready  (fill_req_ready),
-    .fill_req_line   (fill_req_line)
+    .fill_req_id     (fill_req_id),
+    .fill_req_line   (fill_req_line),
+    .fill_rsp_valid  (fill_rsp_valid)
   );
 
   // RESET PORT RULES
@@ -192,6 +194,7 @@ module ccu_top_tb;
   bit     first_ready_taken [4];
   bit     first_cfg_seen = 0;
   bit     first_cfg_taken = 0;
+  bit     table_packet_taken = 0;     // a BIND or UNBIND since the release keeps the ports closed
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -202,6 +205,16 @@ module ccu_top_tb;
         for (int q = 0; q < 4; q++)
           first_ready_seen[q] = 0;
         first_cfg_seen = 0;
+        table_packet_taken = 0;
+      end
+
+      // Readies fall one edge ahead of the logic behind them, after edge E+2.
+      if (low_run >= 4) begin
+        for (int q = 0; q < 4; q++)
+          if (req_ready[q])
+            bench_error($sformatf("q%0d_req_ready is 1 after edge E+%0d of a reset", q, low_run - 1));
+        if (cfg_ready || fill_rsp_ready)
+          bench_error($sformatf("cfg_ready or fill_rsp_ready is 1 after edge E+%0d of a reset", low_run - 1));
       end
     end else begin
       low_run = 0;
@@ -234,10 +247,15 @@ module ccu_top_tb;
           first_ready_taken[q] = req_valid[q];
           if (q == 0)
             $display("reset %0d: q0_req_ready first 1 at edge F+%0d", resets_seen, high_run - 1);
-          if (high_run < 34)
+          if (high_run < 37)
             bench_error($sformatf("q%0d_req_ready rose %0d cycles after reset release, before the 32-set L0 walk could finish",
                                   q, high_run - 1));
+          else if (high_run > 37 && !table_packet_taken)
+            bench_error($sformatf("q%0d_req_ready first 1 at edge F+%0d after a reset with no BIND or UNBIND, expected F+36",
+                                  q, high_run - 1));
         end
+      if (cfg_valid && cfg_ready && (cfg_packet[63:60] == 4'h1 || cfg_packet[63:60] == 4'h2))
+        table_packet_taken = 1;
       if (!first_cfg_seen && cfg_ready) begin
         first_cfg_seen = 1;
         first_cfg_taken = cfg_valid;
@@ -797,7 +815,7 @@ module ccu_top_tb;
     send_bind(8, random_base(), 2048);
     send_bind(9, random_base(), 2048);
     send_bind(10, random_base(), 2048);
-    send_bind(11, bench_table[8].base + 35'd1000, 1500);
+    send_bind(11, bench_table[8].base + 35'd1001, 1500);
     wait_cfg();
     random_slots = '{8, 9, 10, 11};
     random_span = 2048;
@@ -1031,6 +1049,12 @@ module ccu_top_tb;
   endtask
 
   // REFILL RATE ON L1 HITS
+  task automatic preload_l1(int count);
+    send(preload_packet(4'(sweep_slot), 11'd0, 12'(count)));
+    wait_cfg();
+    wait_preload(1000);
+  endtask
+
   task automatic test_refill();
     longint passes_start;
     longint cycle_start;
@@ -1042,12 +1066,19 @@ module ccu_top_tb;
     send_bind(sweep_slot, random_base(), 2048);
     wait_cfg();
     l2_settings(2, 6, 100);
-    u_l2.clear_statistics();
-    send(preload_packet(4'(sweep_slot), 11'd0, 12'(sweep_lines)));
-    wait_cfg();
-    wait_preload();
-    expect_fetches(bench_table[sweep_slot].base, 0, sweep_lines, 1, "refill preload");
 
+    // L1 FULL AFTER A CLEAR
+    // Lines 0 to 1023 put four lines in every set, which must all stay.
+    u_l2.clear_statistics();
+    preload_l1(1024);
+    expect_fetches(bench_table[sweep_slot].base, 0, 1024, 1, "preload of a full L1");
+    requests_start = longint'(u_l2.requests);
+    preload_l1(1024);
+    if (u_l2.requests != requests_start)
+      bench_error($sformatf("%0d L2 fetches when the 1,024 lines held in the L1 were preloaded again",
+                            u_l2.requests - requests_start));
+
+    // SWEEP
     for (int q = 0; q < 4; q++)
       sweep_next[q] = 128 * q;
     start_streams(MODE_SWEEP);
@@ -1061,6 +1092,13 @@ module ccu_top_tb;
       bench_error($sformatf("%0d L2 fetches during a sweep of preloaded lines", u_l2.requests - requests_start));
     drain();
     $display("FIGURE refill_lines_per_cycle %0.3f", real'(passes) / real'(cycle - cycle_start));
+
+    // A rebind empties every set, so the same slot lines are fetched again from the new base.
+    send_bind(sweep_slot, random_base(), 2048);
+    wait_cfg();
+    u_l2.clear_statistics();
+    preload_l1(1024);
+    expect_fetches(bench_table[sweep_slot].base, 0, 1024, 1, "preload of a full L1 after a rebind");
   endtask
 
   // RANDOM TRAFFIC
@@ -1197,6 +1235,21 @@ module ccu_top_tb;
     return request;
   endfunction
 
+  // Fill responses for ids with no request outstanding, which the CCU must drop.
+  task automatic send_strays(string list);
+    logic [10:0] ids [$];
+    int waited;
+    split_list(list, ids);
+    foreach (ids[k])
+      u_l2.stray_ids.push_back(2'(ids[k]));
+    waited = 0;
+    while (u_l2.stray_ids.size() > 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    require(u_l2.stray_ids.size() == 0, "fill responses with no request outstanding");
+  endtask
+
   task automatic run_case(string path);
     int file;
     int line_number;
@@ -1233,6 +1286,7 @@ module ccu_top_tb;
         "preload_wait": wait_preload();
         "l2":      l2_settings(int'(number(words[1])), int'(number(words[2])), int'(number(words[3])));
         "clear_fetch": u_l2.clear_statistics();
+        "stray":   send_strays(words[1]);
         "fetched": expect_fetches(35'(number(words[1])), int'(number(words[2])), int'(number(words[3])),
                                   int'(number(words[4])), $sformatf("%s line %0d", path, line_number));
         default:   bench_error($sformatf("%s line %0d: unknown command %s", path, line_number, words[0]));
@@ -1320,6 +1374,8 @@ module ccu_top_tb;
              u_ref.windows_closed, u_ref.reads_answered);
     $display("longest load latency %0d cycles, READ answer after %0d cycles, shortest BIND or UNBIND %0d cycles",
              u_ref.longest_latency, u_ref.read_latency, u_ref.shortest_rebind);
+    $display("fill requests traced through the L1 tags %0d of %0d, rebinds on an idle CCU %0d",
+             u_ref.fills_traced, u_ref.fills_checked, u_ref.quiet_rebinds);
     $display("FIGURE cycles %0d", cycle);
     if (u_ref.completed == 0)
       bench_error("no load completed");
