@@ -466,7 +466,8 @@ Misses and fills
 ----------------
 
 On a miss the bank's single fill register takes the lookup if it is free. The
-victim is the lowest invalid way, else the way the pointer names. A fill
+victim is the lowest invalid way, else the way the pointer names, and the
+pointer becomes victim + 1 (mod 4) when the fill writes the bank. A fill
 request goes out with the bank number as its id and the line
 ``base + line index`` (a 35-bit add). The queue entry stays and retries after
 the fill has written the bank. If the fill register is busy the entry stays
@@ -1432,6 +1433,16 @@ the reference model.
    * - ``registers.case``
      - STATUS, slot and unmapped registers, and a base that wraps at the top
        of the line space
+   * - ``l1_replace.case``
+     - six rounds of lines into four L1 sets of both banks, read back by
+       other quadrants, with the L2 fetch count of every line checked
+       against the replacement rule
+   * - ``stray_response.case``
+     - fill responses whose id has no request outstanding, with nothing in
+       flight and while a bank waits for its fill; they must be dropped
+   * - ``miss_table_full.case``
+     - 96 missing lines in one quadrant with a slow L2, so that its miss
+       table and all eight credits are in use
 
 The bench sees only the ports. The internal checks proposed with the model
 findings (at most one L0 way hit, one tag write per returned line, nothing in
