@@ -1,0 +1,27 @@
+source flow/tcl/setup.tcl
+set stage $::env(STAGE)
+read_db $out/$stage.odb
+
+# The views are written from the SDC without set_driving_cell, because
+# write_timing_model counts the clock port's driver into every arc.
+set source [open [sdc_file func]]
+set filtered [open $out/abstract_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if { ![regexp {^\s*set_driving_cell} $line] } {
+    puts $filtered $line
+  }
+}
+close $source
+close $filtered
+read_sdc $out/abstract_$corner.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# PHYSICAL VIEW
+if { $corner == "ss" } {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
+stage_time abstract_$corner $stage_start
