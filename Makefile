@@ -3,7 +3,7 @@ SHELL := /bin/bash
 LEVELS := ccu_quadrant ccu_central ccu_top
 THREADS ?= 4
 
-.PHONY: help ci model bench lint clean
+.PHONY: help ci model bench lint pictures clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -30,6 +30,16 @@ lint:
 
 # FLOW
 -include flow/flow.mk
+
+# PICTURES
+# The run records' pictures, drawn at 1,400 pixels and reduced with ImageMagick.
+pictures:
+	mkdir -p build/pictures runs/images
+	@for level in $(LEVELS); do \
+	  DB=build/flow/$$level/place.odb PNG=build/pictures/$$level.png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(THREADS) flow/tcl/picture.tcl > build/pictures/$$level.log || exit 1; \
+	  convert build/pictures/$$level.png -resize 640x -colors 64 runs/images/$${level}_place.png || exit 1; \
+	done
 
 clean:
 	rm -rf build/*
