@@ -260,9 +260,10 @@ The other operand outputs are loaded only with a pass, so while ``opnd_valid``
 is 0 they hold the values of the last pass. There is one exception. A pass
 that is one cycle from the port at the edge where the quadrant enters reset
 (edge E+3, section Reset) is loaded into them but never shown with
-``opnd_valid`` 1, and they then hold that pass. Before the first pass after
-power-up they are unknown. In every case ``opnd_data`` is zero in the lanes
-that ``opnd_mask`` does not name.
+``opnd_valid`` 1, and they then hold that pass. ``opnd_last`` and
+``opnd_late`` are reset to 0 instead. Before the first pass after power-up
+``opnd_warp``, ``opnd_mask`` and ``opnd_data`` are unknown. In every case
+``opnd_data`` is zero in the lanes that ``opnd_mask`` does not name.
 
 The first line of a load is the line of its lowest-numbered active lane. A
 load whose active lanes touch k distinct lines is answered by exactly k

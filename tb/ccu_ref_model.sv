@@ -105,6 +105,7 @@ module ccu_ref_model
   // OUTPUTS BETWEEN TRANSFERS
   bit            outputs_started = 0;
   bit            pass_seen [4];
+  bit            qualifiers_reset [4];   // reset seen, so opnd_last and opnd_late are known
   logic          held_last [4];
   logic          held_late [4];
   logic [5:0]    held_warp [4];
@@ -604,7 +605,14 @@ module ccu_ref_model
       return;
 
     // operands
+    // opnd_last and opnd_late are reset to 0 and keep that until the first pass.
     for (int q = 0; q < 4; q++) begin
+      if (reload)
+        qualifiers_reset[q] = 1;
+      if (qualifiers_reset[q] && !opnd_valid[q] && (opnd_last[q] !== 1'b0 || opnd_late[q] !== 1'b0)
+          && (reload || !pass_seen[q]))
+        bench_error($sformatf("q%0d: opnd_last %b and opnd_late %b are not 0 after reset and before a pass", q,
+                              opnd_last[q], opnd_late[q]));
       if (pass_seen[q] && !opnd_valid[q] && !reload
           && (opnd_last[q] != held_last[q] || opnd_late[q] != held_late[q] || opnd_warp[q] != held_warp[q]
               || opnd_mask[q] != held_mask[q] || opnd_data[q] != held_data[q]))

@@ -81,10 +81,20 @@ module ccu_quad_operand
     end
   end
 
+  // The one-bit qualifiers are reset, so that no control output of the CCU
+  // is unknown after reset.
   always_ff @(posedge clk) begin
-    if (select_valid) begin
+    if (!rst_n_q) begin
+      opnd_last <= 1'b0;
+      opnd_late <= 1'b0;
+    end else if (select_valid) begin
       opnd_last <= select_last;
       opnd_late <= select_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
       opnd_warp <= select_warp;
       opnd_mask <= select_mask;
       opnd_data <= lane_word;
