@@ -3,18 +3,24 @@ SHELL := /bin/bash
 LEVELS := ccu_quadrant ccu_central ccu_top
 THREADS ?= 4
 
-.PHONY: help ci model bench lint pictures clean
+.PHONY: help ci signoff views model bench lint pictures clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       sign-off's design and bench groups at every level"
 	@echo "make model       the Murphi models (needs rumur, outside CI)"
 	@echo "make lint        Verilator lint of the RTL"
-	@echo "make synth-LEVEL, floorplan-LEVEL, place-LEVEL   flow stages, LEVEL in $(LEVELS)"
+	@echo "make signoff     every level to GDS, the sign-off command and our own checks, one summary"
+	@echo "make views       the hand-off views of every level (GDS, LEF, Liberty, netlist, DEF, SPEF)"
+	@echo "make STAGE-LEVEL flow stages synth floorplan pdn global place cts grt route eco final gds, LEVEL in $(LEVELS)"
+	@echo "make abstract-LEVEL   a partition's LEF and Liberty views, LEVEL ccu_quadrant or ccu_central"
 
 # CHECKS
 ci:
 	bash scripts/ci.sh
+
+signoff:
+	FLOW_THREADS=$(THREADS) bash scripts/signoff.sh
 
 bench:
 	@for level in $(LEVELS); do \
@@ -30,6 +36,21 @@ lint:
 
 # FLOW
 -include flow/flow.mk
+
+# HAND-OFF VIEWS
+# Collected per level under build/views, from the flow's own outputs.
+views: gds-ccu_top abstract-ccu_quadrant abstract-ccu_central
+	@for level in $(LEVELS); do \
+	  mkdir -p build/views/$$level; \
+	  for kind in gds def v spef odb; do \
+	    cp build/flow/$$level/final.$$kind build/views/$$level/$$level.$$kind || exit 1; \
+	  done; \
+	  cp build/flow/$$level/final_pg.v build/views/$$level/$${level}_pg.v || exit 1; \
+	done
+	@for level in ccu_quadrant ccu_central; do \
+	  cp build/flow/$$level/$$level.lef build/flow/$$level/$${level}_*.lib build/views/$$level/ || exit 1; \
+	done
+	@ls -R build/views
 
 # PICTURES
 # The run records' pictures, drawn at 1,400 pixels and reduced with ImageMagick.

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 levels="ccu_quadrant ccu_central ccu_top"
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 threads=${FLOW_THREADS:-4}
 logs=build/ci
 rm -rf "$logs"
@@ -110,10 +110,20 @@ if [ -n "$placed" ]; then
     openroad -exit -no_init -threads $threads scripts/check_floorplan.tcl
   grep -h '^\(PASS\|FAIL\) ' "$logs/floorplan/ccu_quadrant.log" | sed 's/^/     /'
   step floorplan/ccu_quadrant-fault bash scripts/check_floorplan_fault.sh ccu_quadrant $placed
+  quiet=1 step layout/ccu_quadrant env CHECKS="vt_mix spares" bash scripts/checks/run_layout_checks.sh ccu_quadrant $placed
+  grep -h '^\(PASS\|FAIL\) ' "$logs/layout/ccu_quadrant.log" | sed 's/^/     /'
+  step layout/faults env FAULTS="vt_mix:$placed spares:$placed drop_split:" bash scripts/checks/fault_layout_checks.sh
 else
   missing floorplan/ccu_quadrant "no placed quadrant"
   missing floorplan/ccu_quadrant-fault "no placed quadrant"
+  missing layout/ccu_quadrant "no placed quadrant"
+  missing layout/faults "no placed quadrant"
 fi
+
+# RESET
+# Four-state run of the RTL: no control output unknown after reset.
+step reset_x bash scripts/run_reset_x.sh
+grep -h '^\(PASS\|FAIL\) ' "$logs/reset_x.log" | sed 's/^/     /'
 
 minutes=$(( ($(date +%s) - started + 59) / 60 ))
 echo "CI took about $minutes min"

@@ -1,7 +1,7 @@
 include $(PROJECT_ROOT)/flow/orfs/common.mk
 
-# The partitions stay black boxes, made from their RTL ports; their SRAM
-# views are read because the front end resolves every module it parses.
+# The partitions stay black boxes made from their RTL ports. Their SRAM
+# views are read too, because the front end resolves every module it parses.
 export DESIGN_NAME = ccu_top
 export VERILOG_FILES = $(PACKAGE) $(SRAM_WRAPPERS) $(QUADRANT_RTL) $(CENTRAL_RTL) $(TOP_RTL)
 export SDC_FILE = $(FUNC_SDC)

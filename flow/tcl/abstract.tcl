@@ -15,7 +15,12 @@ close $source
 close $filtered
 read_sdc $out/abstract_$corner.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if { $stage == "final" } {
+  set_propagated_clock [all_clocks]
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -23,17 +23,19 @@ set west_pins [concat \
   reg_rd_valid [bus_bits reg_rd_addr 0 7] reg_rd_done [bus_bits reg_rd_data 0 31]]
 
 # MACRO ROW
-# One row across the middle: each bank is a facing pair (low half MY, high
-# half R0) with the tag macro and the bank logic in the channel between their
-# pins, and neighbouring banks meet back to back. The channel keeps 14 um of
-# row beside the 2 um halos. The row is flush with the east side of the core,
-# leaving its west side to the fill and table logic.
-set banks 4
+# The eight data macros stand in one row across the middle as four facing
+# pairs (MY then R0), each with its tag macro and logic in the channel
+# between their pins, and neighbouring pairs meet back to back. With four
+# L1 banks a pair is a bank, and with two it is the half of a bank that
+# set[6] selects. The channel keeps 14 um of row beside the 2 um halos. The
+# row is flush with the east side of the core, leaving its west side to the
+# fill and table logic.
+set pairs [expr {[llength [macro_insts fakeram_256x128]] / 2}]
 set channel 20.0
 set west_rows 19.0
 lassign [macro_size fakeram_256x128] data_width data_height
 lassign [macro_size fakeram7_64x28] tag_width tag_height
-set row_width [expr {$banks * (2 * $data_width + $channel)}]
+set row_width [expr {$pairs * (2 * $data_width + $channel)}]
 
 # OUTLINE
 # A 2:1 rectangle at 52% starting utilization, unless the macro row needs
@@ -58,20 +60,20 @@ set core [$block getCoreArea]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 
 # MACROS
-# Data macros pair up per bank in name order, as do the tag macros. A tag
+# Data macros pair up in name order, and tag macros follow in name order. A tag
 # macro sits just above its channel, next to the data macros' address pins
-# at their top; it keeps R0 because its supply pins are M4 bars that only
-# horizontal bars meet M5 straps.
+# at their top. It keeps R0, because its supply pins are M4 bars that meet
+# the M5 straps only when horizontal.
 set data_macros [macro_insts fakeram_256x128]
 set tag_macros [macro_insts fakeram7_64x28]
 set row_y [expr {round(($die_height - $data_height) / 2.0 / 0.27) * 0.27}]
 set x [expr {$core_x1 - $row_width}]
-for { set bank 0 } { $bank < $banks } { incr bank } {
-  place_macro -macro_name [lindex $data_macros [expr {2 * $bank}]] -orientation MY -location [list $x $row_y]
-  place_macro -macro_name [lindex $tag_macros $bank] -orientation R0 \
+for { set pair 0 } { $pair < $pairs } { incr pair } {
+  place_macro -macro_name [lindex $data_macros [expr {2 * $pair}]] -orientation MY -location [list $x $row_y]
+  place_macro -macro_name [lindex $tag_macros $pair] -orientation R0 \
     -location [list [expr {$x + $data_width + ($channel - $tag_width) / 2.0}] \
                     [expr {$row_y + $data_height + 2.16}]]
-  place_macro -macro_name [lindex $data_macros [expr {2 * $bank + 1}]] -orientation R0 \
+  place_macro -macro_name [lindex $data_macros [expr {2 * $pair + 1}]] -orientation R0 \
     -location [list [expr {$x + $data_width + $channel}] $row_y]
   set x [expr {$x + 2 * $data_width + $channel}]
 }

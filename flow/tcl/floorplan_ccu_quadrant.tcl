@@ -51,8 +51,8 @@ set center [expr {$die_width / 2.0}]
 
 # MACROS
 # Both L0 data macros sit on the inner (south) edge either side of the
-# centre, pins facing it; the tag macro stands between them above the link
-# registers. The channel keeps at least 14 um of row on each side of the tag
+# centre with their pins facing it, and the tag macro stands between them
+# above the link registers. The channel keeps at least 14 um of row on each side of the tag
 # and its 2 um halo.
 set channel 44.0
 set link_rows 14.0

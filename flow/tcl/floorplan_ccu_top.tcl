@@ -46,10 +46,10 @@ foreach y [list $strip $north_y] {
 }
 
 # SCHEDULER PORTS
-set die [$block getDieArea]
 # Each scheduler and operand port sits on the die edge straight above (or
 # below) the quadrant pin that it feeds, so the port buffer and the wire
 # stay in the port strip.
+set die [$block getDieArea]
 set quadrant_edges {0 north 1 north 2 south 3 south}
 set placed_ports 0
 dict for {quadrant edge} $quadrant_edges {

@@ -1,8 +1,8 @@
 # M7 RESERVATION
 # Every third M7 track carries SM dispatch buses over the CCU, so it is
 # blocked for routing over the whole die. The grid was built first, because
-# pdngen drops any via stack near an obstruction; the stacks are then held
-# to the free tracks here.
+# pdngen drops any via stack near an obstruction. The stacks are then
+# checked against the free tracks here.
 set m7 [[ord::get_db_tech] findLayer M7]
 set die [$block getDieArea]
 set half_width [expr {[$m7 getWidth] / 2}]

@@ -1,6 +1,6 @@
 # STANDARD CELL GRID
-# M1 and M2 rails, M5 and M6 straps; the M6 straps are the block's supply
-# pins for the top.
+# M1 and M2 rails with M5 and M6 straps. The M6 straps are the block's
+# supply pins for the top.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

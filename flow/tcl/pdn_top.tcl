@@ -14,7 +14,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Every third M7 track belongs to the SM dispatch buses, so supply stacks
 # through M7 are single columns of the default vias (32 nm of M7) on free
 # tracks. The M5 and M9 pitches are whole multiples of three M7 tracks, and
-# their offsets put every stack on a free one; the reservation step checks it.
+# their offsets put every stack on a free one, which the reservation step
+# checks.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.128 -pitch 21.504 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.128 -pitch 21.504 -offset 2.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -3,52 +3,40 @@ load_design $out/global.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SPARE KITS AND SCAN CHAINS
-source flow/tcl/spares.tcl
+# SCAN CHAINS AND SCAN ENABLE
 source flow/tcl/scan_stitch.tcl
+source flow/tcl/scan_enable_tree.tcl
 
 # ELECTRICAL REPAIR
-estimate_parasitics -placement
-repair_design
+# scan_enable is held by case analysis, which repair_design would honour by
+# leaving its net alone, so the case analysis is lifted while it runs.
+proc repair_electrical {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_enable]
+  repair_design
+  set_case_analysis 0 [get_ports scan_enable]
+  detailed_placement
+}
+repair_electrical
 stage_time repair_design $stage_start
 
-# LEGALIZATION
-detailed_placement
-stage_time detailed_placement $stage_start
-
 # SETUP REPAIR
-# Sizing, buffering and LVT to SLVT swaps on the failing paths only, then
-# legalization of what moved.
+# Sizing, buffering and LVT to SLVT swaps on the failing paths only.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50
+detailed_placement
 stage_time repair_timing $stage_start
 
-# LATE SPARE KITS
+# SPARE KITS
+# Kits go in once repair has added its buffers, so that those are served
+# too. Splicing their flops into the chains stretches some chain nets, which
+# another electrical repair mends, and any cell that it adds beyond reach
+# gets a kit of its own.
 source flow/tcl/spares.tcl
-detailed_placement
+repair_electrical
+source flow/tcl/spares.tcl
+repair_electrical
 check_placement -verbose
-
-# SUPPLIES
-# Repair buffers and spare cells are newer than the power grid's connection.
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-
-# Spare cells are dont_touch, which global_connect passes over, so their
-# supply pins are joined directly with the mark lifted for the moment.
-set block [ord::get_db_block]
-set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-foreach inst [$block getInsts] {
-  if { ![$inst isDoNotTouch] } { continue }
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if { [dict exists $supply_nets $type] && [$iterm getNet] == "NULL" } {
-      $inst setDoNotTouch 0
-      $iterm connect [dict get $supply_nets $type]
-      $inst setDoNotTouch 1
-    }
-  }
-}
 
 # REPORTS
 source flow/tcl/report.tcl

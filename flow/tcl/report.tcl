@@ -81,6 +81,54 @@ foreach inst [$block getInsts] {
 puts [format "SPARES %s: farthest cell %.1f um from a whole kit, %d cells beyond 20 um; kits %.1f um2, %.2f%% of cell area" \
   $level $worst $far $kit_area [expr {100.0 * $kit_area / [lindex [report_cell_counts spares] 0]}]]
 
+# SCAN CHAINS
+# Each chain is walked from its scan_in port to its scan_out port, through
+# buffers that repair put on the way. Every scan flop must be on one.
+set chain_first [dict get {ccu_quadrant 0 ccu_central 0 ccu_top 40} $level]
+set chain_count [dict get {ccu_quadrant 8 ccu_central 8 ccu_top 4} $level]
+set chained_total 0
+set broken 0
+for { set port $chain_first } { $port < $chain_first + $chain_count } { incr port } {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set length 0
+  set ended 0
+  while { !$ended } {
+    set next {}
+    set pending [list $net]
+    while { $pending != {} && $next == {} } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { [llength [$net getBTerms]] > 0 && [string match scan_out* [[lindex [$net getBTerms] 0] getName]] } {
+        set ended 1
+        break
+      }
+      foreach term [$net getITerms] {
+        set pin [[$term getMTerm] getName]
+        set master [[[$term getInst] getMaster] getName]
+        if { $pin == "SI" } {
+          set next $term
+        } elseif { $pin == "A" && [string match BUF* $master] } {
+          lappend pending [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    if { $ended } { break }
+    if { $next == {} } {
+      incr broken
+      break
+    }
+    incr length
+    set net [[[$next getInst] findITerm QN] getNet]
+  }
+  puts "CHAIN $level $port: $length flops"
+  incr chained_total $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } { incr scan_flops }
+}
+puts "CHAINS $level: $chained_total of $scan_flops scan flops on $chain_count chains, $broken broken"
+
 # PICTURE
 save_image -resolution [expr {[[$block getDieArea] dx] / $dbu / 1600.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \

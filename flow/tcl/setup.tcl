@@ -24,20 +24,29 @@ if { $level == "ccu_top" } {
 }
 
 # TIMING VIEWS
+# Stages that repair hold load the slow and the fast corner together. A
+# partition's views are still written one corner a session.
 source $platform/liberty_suppressions.tcl
-# Standard cells come first, so the SDC is read in their units (ps, fF).
-set corner_tag [dict get {ss SS ff FF tt TT} $corner]
-foreach vt {LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*.lib*]] {
-    read_liberty $lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+}
+foreach view_corner $corners {
+  set corner_arg [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set corner_tag [dict get {ss SS ff FF tt TT} $view_corner]
+  # Standard cells come first, so the SDC is read in their units (ps, fF).
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*.lib*]] {
+      read_liberty {*}$corner_arg $lib
+    }
   }
-}
-foreach master [dict get $macro_masters $level] {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
-if { $level == "ccu_top" } {
-  foreach block $blocks {
-    read_liberty $::env(FLOW_OUT)/$block/${block}_$corner.lib
+  foreach master [dict get $macro_masters $level] {
+    read_liberty {*}$corner_arg $platform/lib/NLDM/$master.lib
+  }
+  if { $level == "ccu_top" } {
+    foreach block $blocks {
+      read_liberty {*}$corner_arg $::env(FLOW_OUT)/$block/${block}_$view_corner.lib
+    }
   }
 }
 
@@ -52,12 +61,12 @@ proc load_design { input } {
   }
   read_sdc [sdc_file func]
   source $::platform/setRC.tcl
-  # The platform gives M8 and M9 no resistance; these are the extraction
-  # rules' values, so that the top's grid can be analysed.
+  # The platform gives M8 and M9 no resistance, so the extraction rules'
+  # values are set for the top's grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
-  # Partitions route on M2 to M6 and the top on M2 to M7; the top's M8 and
-  # M9 carry power only. The netlist has no tracks yet.
+  # Partitions route on M2 to M6 and the top on M2 to M7, whose M8 and M9
+  # carry power only. The netlist has no tracks yet.
   if { [file extension $input] == ".odb" } {
     if { $::level == "ccu_top" } {
       set_routing_layers -signal M2-M7 -clock M4-M7

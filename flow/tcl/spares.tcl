@@ -1,16 +1,7 @@
-# Spare kits stand on points of a 5.5 um grid over the core, chosen until
-# every placed cell has a kit within reach; the rest of the 20 um limit
-# covers the kit's own width (3.7 um) and legalization. The top, whose cells
-# are thin strips of port buffers and link flops, needs the longest reach to
-# stay under 4% of its cell area. A kit is a scan flop on the clock and a
-# chain, and NAND2, NOR2, INV, AOI22, OAI22, XOR2 and AO22 with inputs tied
-# low through a tie cell of their own, each the smallest of its function.
-# The M2 stubs on every kit pin are made at routing. The step runs once
-# after global placement and again after repair, for the cells that repair
-# added beyond the kits' reach; flops of late kits are spliced into the
-# nearest chain.
-set kit_pitch 5.5
-set kit_reach [dict get {ccu_quadrant 17.0 ccu_central 17.0 ccu_top 18.5} $level]
+# KIT CONTENTS
+# Each function in its smallest cell, to keep the top's kits under 4% of its
+# cell area. The scan flop is put on a chain below, and the M2 stubs on
+# every kit pin are made at routing.
 set kit_gates {
   nand2 NAND2xp5_ASAP7_75t_L
   nor2 NOR2xp33_ASAP7_75t_L
@@ -21,16 +12,22 @@ set kit_gates {
   ao22 AO22x1_ASAP7_75t_L
 }
 
+# Kits stand on points of a 5.5 um grid. Every cell gets a kit within the
+# reach below, and the rest of the 20 um limit covers the kit's own 3.7 um
+# and legalization. The top's cells lie in thin strips, where only the longest
+# reach keeps the kit count under the limit.
+set kit_pitch 5.5
+set kit_reach [dict get {ccu_quadrant 17.0 ccu_central 17.0 ccu_top 18.5} $level]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
-set scan_enable_net [[$block findBTerm scan_enable] getNet]
 
 # OCCUPIED SQUARES
-# Cells are counted by 2 um squares; a square is covered when its far corner
-# is within reach.
+# Cells are counted by 2 um squares, and a square counts as served when its
+# centre lies 1.5 um inside the reach.
 set square [expr {2 * $dbu}]
 set occupied [dict create]
 set macros {}
@@ -45,7 +42,8 @@ foreach inst [$block getInsts] {
   dict set occupied [list [expr {$x / $square}] [expr {$y / $square}]] 1
 }
 
-# Squares already served by a kit
+# Kits already in the design serve their squares, so this step can be run
+# again after a later repair.
 set kit_flops {}
 foreach inst [$block getInsts] {
   if { [string match spare_*_flop [$inst getName]] } {
@@ -115,7 +113,7 @@ for { set grid_x [expr {[$core xMin] + $step / 2}] } { $grid_x < [$core xMax] } 
 
 # COVER
 # The first uncovered square, west to east, takes the point that covers it
-# and the most other uncovered squares; along a strip this spaces kits by
+# and the most other uncovered squares. Along a strip this spaces kits by
 # their whole reach.
 set covering [dict create]
 dict for {point served} $candidates {
@@ -123,6 +121,7 @@ dict for {point served} $candidates {
     dict lappend covering $key $point
   }
 }
+set served_squares $occupied
 set points {}
 set missed 0
 foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $occupied]]] {
@@ -153,15 +152,34 @@ if { $missed > 0 } {
   puts "SPARES $level: $missed occupied squares have no kit point within reach"
 }
 
+# A point whose squares all have another point is dropped, latest first.
+set uses [dict create]
+foreach point $points {
+  foreach key [dict get $candidates $point] {
+    dict incr uses $key
+  }
+}
+foreach point [lreverse $points] {
+  set needed 0
+  foreach key [dict get $candidates $point] {
+    if { [dict get $uses $key] == 1 && [dict exists $served_squares $key] } { set needed 1 }
+  }
+  if { !$needed } {
+    foreach key [dict get $candidates $point] {
+      dict incr uses $key -1
+    }
+    set points [lsearch -all -inline -not -exact $points $point]
+  }
+}
+
 # KITS
-# A late kit's flop goes behind the nearest chained flop whose QN drives
-# its successor's SI directly, and takes that flop's scan enable.
-proc splice_into_chain { flop x y } {
+# A kit's flop goes behind the nearest chained flop whose QN drives its
+# successor's SI directly, and shares that flop's scan enable net.
+proc splice_into_chain { flop x y chained } {
   set best {}
   set best_distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] || $inst == $flop } { continue }
-    lassign [$inst getLocation] other_x other_y
+  foreach entry $chained {
+    lassign $entry inst other_x other_y
     set distance [expr {hypot($other_x - $x, $other_y - $y)}]
     if { $distance >= $best_distance } { continue }
     set link [[$inst findITerm QN] getNet]
@@ -174,11 +192,17 @@ proc splice_into_chain { flop x y } {
     }
   }
   lassign $best previous link successor
-  [$flop findITerm SE] disconnect
   [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
   [$flop findITerm SI] connect $link
   $successor disconnect
   $successor connect [[$flop findITerm QN] getNet]
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend chained [list $inst {*}[$inst getLocation]]
+  }
 }
 
 set kit_area 0.0
@@ -204,15 +228,12 @@ foreach point $points {
   set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] ${prefix}_flop]
   [$flop findITerm D] connect $tie_net
   [$flop findITerm CLK] connect $clock_net
-  [$flop findITerm SE] connect $scan_enable_net
   set flop_net [odb::dbNet_create $block ${prefix}_flop_q]
   [$flop findITerm QN] connect $flop_net
   lappend members $flop
-  if { [info exists chains_stitched] } {
-    splice_into_chain $flop $x $y
-  }
+  splice_into_chain $flop $x $y $chained
 
-  # Members go side by side around the point; legalization finds the rows.
+  # Members go side by side around the point, and legalization finds rows.
   set offset [expr {-round(1.85 * $dbu)}]
   foreach member $members {
     $member setLocation [expr {$x + $offset}] $y

@@ -1,0 +1,30 @@
+source flow/tcl/setup.tcl
+set ::clock_tree_built 1
+load_design $out/grt.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# FILL AND DECAP
+# Every row is filled ahead of routing, so the router sees the decaps' metal.
+set fill_masters {}
+# Each Vt needs its own fill, since the implant layers must not break.
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTING
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
+  -or_seed 1 -verbose 1
+stage_time detailed_route $stage_start
+
+# ASAP7's technology LEF carries no antenna rules, so check_antennas is run
+# for the record only.
+check_antennas -report_file $out/route_antennas.rpt
+puts "ROUTE $level: [expr {[file exists $out/route_drc.rpt] ? [exec grep -c "violation type" $out/route_drc.rpt] : 0}] router violations"
+write_db $out/route.odb
+stage_time route $stage_start

@@ -1,0 +1,58 @@
+source flow/tcl/setup.tcl
+source flow/tcl/repair.tcl
+set ::clock_tree_built 1
+load_design $out/cts.odb
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# ROUTING RESOURCES
+# M2 and M3 lose most to the cells' pins and the rails' vias. With 0.45,
+# 0.30 and 0.20 the central partition kept 153 overflows after ten rounds,
+# around its first tag macro; with these, 15.
+set top_layer [expr {$level == "ccu_top" ? "M7" : "M6"}]
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-$top_layer 0.10
+
+# A few overflows are left to the detailed router; the count is reported
+# below and judged before detailed routing starts.
+pin_access
+global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+stage_time global_route $stage_start
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_hold 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+global_connect
+check_placement -verbose
+stage_time repair_timing $stage_start
+
+# REPORTS
+estimate_parasitics -global_routing
+report_cell_counts grt
+set overflow 0
+if { [file exists $out/grt_congestion_timing.rpt] } {
+  set overflow [llength [regexp -all -inline {violation type} [read [open $out/grt_congestion_timing.rpt]]]]
+}
+puts "ROUTE $level: $overflow congested tiles after repair"
+foreach view_corner $corners {
+  puts [format "TIMING %s grt %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $level $view_corner \
+    [sta::worst_slack -max -corner $view_corner] [sta::total_negative_slack -max -corner $view_corner] \
+    [sta::worst_slack -min -corner $view_corner]]
+}
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $out/grt_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/grt_drv.rpt
+write_guides $out/route.guide
+write_db $out/grt.odb
+stage_time grt $stage_start

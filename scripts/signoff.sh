@@ -1,0 +1,99 @@
+#!/bin/bash
+# Builds every level to GDS, runs the sign-off command on each and the
+# project's own checks, and prints one summary.
+set -u
+cd "$(dirname "$0")/.."
+
+levels="ccu_quadrant ccu_central ccu_top"
+threads=${FLOW_THREADS:-4}
+logs=build/signoff-logs
+rm -rf "$logs"
+mkdir -p "$logs"
+summary=()
+failed=0
+
+record() {
+  local status=$1 name=$2 text=$3
+  if [ "$status" -eq 0 ]; then
+    summary+=("$(printf 'PASS %-28s %s' "$name" "$text")")
+  else
+    summary+=("$(printf 'FAIL %-28s %s' "$name" "$text")")
+    failed=$((failed + 1))
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  "$@" > "$logs/$name.log" 2>&1 < /dev/null
+  local status=$?
+  echo "$status $(( $(date +%s) - begin ))"
+}
+
+# BUILD
+# The partitions go side by side; the top needs their views.
+build_level() {
+  make FLOW_THREADS=$threads gds-$1 && { [ $1 = ccu_top ] || make FLOW_THREADS=$threads abstract-$1; }
+}
+( run build-ccu_quadrant build_level ccu_quadrant > "$logs/build-ccu_quadrant.status" ) &
+( run build-ccu_central build_level ccu_central > "$logs/build-ccu_central.status" ) &
+wait
+built=""
+for level in ccu_quadrant ccu_central; do
+  read status seconds < "$logs/build-$level.status"
+  record $status build/$level "${seconds} s, log $logs/build-$level.log"
+  [ $status -eq 0 ] && built="$built $level"
+done
+if [[ $built == *ccu_quadrant*ccu_central* ]]; then
+  read status seconds <<< "$(run build-ccu_top build_level ccu_top)"
+  record $status build/ccu_top "${seconds} s, log $logs/build-ccu_top.log"
+  [ $status -eq 0 ] && built="$built ccu_top"
+else
+  record 1 build/ccu_top "not run: a partition did not build"
+fi
+
+# SIGN-OFF
+# The partitions' whole runs come first, since the top's levels check reads them.
+for level in $levels; do
+  if [[ $built != *$level* ]]; then
+    record 1 signoff/$level "not run: the level did not build"
+    continue
+  fi
+  read status seconds <<< "$(run signoff-$level signoff run signoff/$level.toml --out build/signoff/$level)"
+  verdict=$(grep -h '^SIGNOFF' "$logs/signoff-$level.log" | tail -1)
+  [[ $verdict == "SIGNOFF PASS"* ]] && status=0 || status=1
+  record $status signoff/$level "${verdict:-no verdict}, ${seconds} s"
+done
+
+# OWN CHECKS
+for level in $levels; do
+  if [[ $built != *$level* ]]; then
+    record 1 checks/$level "not run: the level did not build"
+    continue
+  fi
+  read status seconds <<< "$(run layout-$level bash scripts/checks/run_layout_checks.sh $level build/flow/$level/final.odb)"
+  record $status layout/$level "$(grep -h '^LAYOUT' "$logs/layout-$level.log" | tail -1)"
+  read status seconds <<< "$(run floorplan-$level env LEVEL=$level DB=build/flow/$level/final.odb \
+    openroad -exit -no_init -threads $threads scripts/check_floorplan.tcl)"
+  record $status floorplan/$level "$(grep -h '^FLOORPLAN' "$logs/floorplan-$level.log" | tail -1)"
+done
+
+read status seconds <<< "$(run reset_x bash scripts/run_reset_x.sh)"
+record $status reset_x "$(grep -h '^\(PASS\|FAIL\)' "$logs/reset_x.log" | tail -1)"
+
+if [[ $built == *ccu_top* ]]; then
+  read status seconds <<< "$(run scan_flush bash scripts/run_scan_flush.sh \
+    build/flow/ccu_top/final.v build/flow/ccu_quadrant/final.v build/flow/ccu_central/final.v)"
+  record $status scan_flush "$(grep -h '^\(PASS\|FAIL\)' "$logs/scan_flush.log" | tail -1)"
+  read status seconds <<< "$(run flat_timing bash scripts/run_flat_timing.sh)"
+  record $status flat_timing "$(grep -h '^\(PASS\|FAIL\)' "$logs/flat_timing.log" | tail -1)"
+else
+  record 1 scan_flush "not run: the top did not build"
+  record 1 flat_timing "not run: the top did not build"
+fi
+
+# SUMMARY
+printf '%s\n' "${summary[@]}" | tee "$logs/summary"
+echo "$(( ${#summary[@]} - failed )) passed, $failed failed" | tee -a "$logs/summary"
+[ $failed -eq 0 ]
