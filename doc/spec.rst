@@ -875,11 +875,48 @@ inside the utilization, as the OpenROAD floorplan does. Each partition is a
      - 234.7 x 117.3 µm
 
 The floorplan script snaps these to the placement grid (0.054 µm sites,
-0.27 µm rows). The outlines are replaced at RTL freeze by outlines computed in
-the same way from the measured synthesized area, and then join the locked
-limits. At 0.14 µm² per cell the quadrant's synthesized 29,688 cells take
-4,156.3 µm², so the first outline would hold the quadrant at
+0.27 µm rows). At 0.14 µm² per cell the quadrant's synthesized 29,688 cells
+take 4,156.3 µm², so the first outline would hold the quadrant at
 7,336.6 / 13,913.7 = 53% utilization instead of 46%.
+
+Outlines at RTL freeze
+----------------------
+
+At RTL freeze the floorplan computes each outline from the synthesized
+netlist itself. Every flop is counted at the size of the SDFH that replaces
+it, the macros are added, and the sum is divided by the starting
+utilization. The core is a 2:1 rectangle with a 1.08 µm margin to the die on
+every side, rounded up to 0.432 µm in width and 0.54 µm in height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``ccu_quadrant``
+     - ``ccu_central``
+   * - Standard cells with scan flops
+     - 6,073.0 µm² (40,821 cells, 7,164 flops)
+     - 4,144.3 µm² (30,321 cells, 5,695 flops)
+   * - Macros
+     - 3,180.3 µm²
+     - 11,587.0 µm²
+   * - Starting utilization
+     - 46%
+     - 52%
+   * - Core area
+     - 20,115.8 µm²
+     - 30,252.4 µm²
+   * - Die
+     - 203.040 x 101.520 µm (20,612.6 µm²)
+     - 248.400 x 124.200 µm (30,851.3 µm²)
+
+The top's die follows from these with the 9.936 µm channel between the
+quadrant columns, 5 µm port strips at the north and south edges, and the
+height rounded up to the row pitch, which leaves 9.58 µm channels above and
+below the central partition. The die is 416.016 x 356.400 µm
+(148,268.1 µm²), and the side strips beside the central partition are
+83.8 µm wide.
 
 Die
 ---

@@ -57,7 +57,7 @@ REPAIR_CORNERS := ss ff
 define STAMP
 $(FLOW_OUT)/$(1)/$(2).inputs: flow-always | $(3)
 	@mkdir -p $$(@D)
-	@md5sum $(3) | sed 's| $(CURDIR)/| |' > $$@.new
+	@md5sum $(3) | sed 's| $(CURDIR)/| |; s| $(FLOW_OUT)/| FLOW_OUT/|' > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 

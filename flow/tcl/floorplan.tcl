@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [report_cell_counts synthesized] cell_area macro_area
 
+# The outline counts every flop at the size of the scan twin that replaces it.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [regsub {^DFFHQN(x[123])_} [$master getName] {SDFH\1_} scan_name] } {
+    set twin [[ord::get_db] findMaster $scan_name]
+    set cell_area [expr {$cell_area + ([$twin getWidth] * [$twin getHeight] - [$master getWidth] * [$master getHeight]) / double($dbu * $dbu)}]
+  }
+}
+puts [format "OUTLINE %s: %.1f um2 of standard cells with scan flops" $level $cell_area]
+
 # Sorted instance names of one macro master.
 proc macro_insts { master_name } {
   set names {}
