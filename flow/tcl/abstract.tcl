@@ -15,9 +15,16 @@ close $source
 close $filtered
 read_sdc $out/abstract_$corner.sdc
 source $platform/setRC.tcl
-if { $stage == "final" } {
+# Views from a stage before the tree keep ideal clocks. From global routing
+# on they carry the tree's insertion delay, with the router's estimate until
+# the SPEF of the final database exists.
+if { $stage in {cts grt route eco final} } {
   set_propagated_clock [all_clocks]
+}
+if { $stage == "final" } {
   read_spef $out/final.spef
+} elseif { $stage in {grt route eco} } {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
