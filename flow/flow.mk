@@ -3,6 +3,8 @@ FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
 # Detailed routing is pinned to its own count, so that its results repeat.
 ROUTE_THREADS ?= 8
+# The detailed router's last iteration (its own default is 64).
+DROUTE_END_ITER ?= 64
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central
@@ -117,11 +119,11 @@ $(FLOW_OUT)/$(1)/grt.odb: $(FLOW_OUT)/$(1)/grt.inputs
 
 $(eval $(call STAMP,$(1),route,$(FLOW_OUT)/$(1)/grt.odb $(STAGE_COMMON) flow/tcl/detail_route.tcl))
 $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
-	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),detail_route,,$(ROUTE_THREADS))
+	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),detail_route,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/eco.tcl))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
-	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
+	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs

@@ -90,8 +90,9 @@ proc box_area { master } {
 }
 
 # UTILIZATION
-# The outline is judged against the synthesized netlist, as the floorplan
-# sized it, so the cells that placement and repair add do not count.
+# The outline is judged against the synthesized netlist with every flop at
+# its scan twin's size, as the floorplan sized it, so the cells that
+# placement and repair add do not count.
 if { [dict exists $start_utilization $level] } {
   set planned [dict get $start_utilization $level]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -107,6 +108,16 @@ if { [dict exists $start_utilization $level] } {
         if { $master == "NULL" } {
           lappend unknown $master_name
         } else {
+          # The floorplan counts every flop at the size of the scan twin
+          # that replaces it, so the check does too.
+          if { [regsub {^DFFHQN(x[123])_} $master_name {SDFH\1_} scan_name] } {
+            set twin [[ord::get_db] findMaster $scan_name]
+            if { $twin == "NULL" } {
+              lappend unknown $scan_name
+              continue
+            }
+            set master $twin
+          }
           set synth_area [expr {$synth_area + [box_area $master]}]
         }
       }

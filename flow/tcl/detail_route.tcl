@@ -18,8 +18,11 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTING
-detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-  -or_seed 1 -verbose 1
+# DROUTE_END_ITER bounds the search (64, the router's own default, unless
+# set): a bounded run still reaches GDS, with its violations counted below.
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $out/route_drc.rpt \
+  -or_seed 1 -verbose 1 -droute_end_iter $end_iter
 stage_time detailed_route $stage_start
 
 # ASAP7's technology LEF carries no antenna rules, so check_antennas is run

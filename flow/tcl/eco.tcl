@@ -80,8 +80,9 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out/eco_drc.rpt \
-  -or_seed 1 -verbose 1
+  -or_seed 1 -verbose 1 -droute_end_iter $end_iter
 write_db $out/eco.odb
 
 unset_case_analysis [get_ports scan_enable]

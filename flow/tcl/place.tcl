@@ -36,6 +36,9 @@ source flow/tcl/spares.tcl
 repair_electrical
 source flow/tcl/spares.tcl
 repair_electrical
+# Repair buffers, scan-enable leaves and kits join the supplies here, so the
+# placed database has no loose supply pin.
+global_connect
 check_placement -verbose
 
 # REPORTS

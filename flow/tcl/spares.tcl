@@ -240,6 +240,11 @@ foreach point $points {
     $member setPlacementStatus PLACED
     incr offset [[$member getMaster] getWidth]
     set kit_area [expr {$kit_area + [inst_area $member]}]
+    # global_connect leaves dont_touch cells alone, so each member joins the
+    # supplies here.
+    foreach {pin supply} {VDD VDD VSS VSS} {
+      [$member findITerm $pin] connect [$block findNet $supply]
+    }
     if { $member != $flop } {
       set_dont_touch [get_cells [$member getName]]
     }

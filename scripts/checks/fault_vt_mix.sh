@@ -1,7 +1,8 @@
 #!/bin/bash
 source "$(dirname "$0")/fault_common.sh"
-level=ccu_top
-source_db=${1:-build/flow/$level/place.odb}
+source_db=${1:-build/flow/ccu_top/place.odb}
+# The level is the one whose flow folder holds the database.
+level=${LEVEL:-$(basename "$(dirname "$source_db")")}
 work=build/checks-layout/faults/vt_mix
 mkdir -p "$work"
 
