@@ -396,7 +396,9 @@ set wrong {}
 if { [$block getMinRoutingLayer] != $low || [$block getMaxRoutingLayer] != $high } {
   lappend wrong "the flow routes on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer], not $low to $high"
 }
+# Supply pins are left out: at the top they stand on the M8 and M9 mesh.
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } { continue }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set level_of_pin [[$box getTechLayer] getRoutingLevel]
