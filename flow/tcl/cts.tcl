@@ -22,6 +22,23 @@ foreach term [$clock_net getITerms] {
 }
 puts "CTS $level: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# PARTITION CLOCK PINS
+# A partition clocks its registers a whole tree after its clock pin. Left on
+# the net, the partitions go on a macro tree with the clock gates, and the
+# gated link registers end up clocked some 200 ps after the partitions'
+# registers. The pins are taken off here and hung after the tree where the
+# arrival plus the partition's own insertion meets the top's registers.
+set partition_clocks {}
+if { $level == "ccu_top" } {
+  foreach term [$clock_net getITerms] {
+    if { [[[$term getInst] getMaster] isBlock] } {
+      lappend partition_clocks $term
+      $term disconnect
+    }
+  }
+  puts "CTS $level: [llength $partition_clocks] partition clock pins held off the tree"
+}
+
 # TREE
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -87,6 +104,148 @@ if { $sram_clocks != {} } {
     puts [format "CTS %s: %s clock on %s, %.1f um away" $level [[$term getInst] getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
   }
+}
+
+# Each partition's clock pin is fed from the clock port by a buffered wire of
+# its own, along the west strip and the channels, with a buffer every 60 um
+# at most and one beside the pin. Then the two sides are matched at the slow
+# corner: a partition's registers are clocked at its pin's arrival plus its
+# insertion delay (its view's max_clock_tree_path), the top's at their mean
+# arrival. Delay buffers go between the port and the register tree until it
+# reaches the latest partition, then ahead of each partition's wire until it
+# reaches the registers.
+proc partition_insertion { master_name } {
+  set file [open $::env(FLOW_OUT)/$master_name/${master_name}_ss.lib]
+  set text [read $file]
+  close $file
+  if { ![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
+    error "no max_clock_tree_path on clk in the slow view of $master_name"
+  }
+  return $insertion
+}
+
+proc register_arrival {} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if { abs($arrival) < 1e9 } {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc pin_arrival { term } {
+  return [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] arrival_max_rise]
+}
+
+set clock_buffer_count 0
+proc clock_buffer { master input_net x y } {
+  set block [ord::get_db_block]
+  set name clkbuf_top_$::clock_buffer_count
+  incr ::clock_buffer_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A delay buffer beside the port, ahead of the given loads of the port's net.
+proc delay_ahead { loads x y } {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set buffer [clock_buffer BUFx4_ASAP7_75t_L $port_net $x $y]
+  set net [[$buffer findITerm Y] getNet]
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+if { $partition_clocks != {} } {
+  set die [$block getDieArea]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_x [expr {[$port_box xMin] / double($dbu)}]
+  set port_y [expr {[$port_box yMin] / double($dbu)}]
+  set central_box [[$block findInst u_central] getBBox]
+  set strip_x [expr {([$central_box xMin] / double($dbu)) / 2.0}]
+  set register_loads [$clock_net getITerms]
+
+  set partition_heads {}
+  foreach term $partition_clocks {
+    set partition [$term getInst]
+    lassign [term_center $term] pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+    # The wire leaves the port eastward, turns in the west strip, and runs
+    # along the channel beside the pin.
+    set box [$partition getBBox]
+    if { [[$partition getMaster] getName] == "ccu_central" } {
+      set points [list [list $port_x $port_y] [list $pin_x $pin_y]]
+    } else {
+      set channel_y [expr {$pin_y > $port_y ? $pin_y - 4.0 : $pin_y + 4.0}]
+      set points [list [list $port_x $port_y] [list $strip_x $port_y] [list $strip_x $channel_y] [list $pin_x $channel_y]]
+    }
+    set net $clock_net
+    set head {}
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lassign $a x0 y0
+      lassign $b x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set steps [expr {int(ceil($length / 60.0))}]
+      for { set step 1 } { $step <= $steps } { incr step } {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        set buffer [clock_buffer BUFx12_ASAP7_75t_L $net $x $y]
+        if { $head == {} } { set head [$buffer findITerm A] }
+        set net [[$buffer findITerm Y] getNet]
+      }
+    }
+    $term connect $net
+    dict set partition_heads [$partition getName] $head
+  }
+  detailed_placement
+
+  # The latest partition sets the registers' arrival.
+  set target [register_arrival]
+  foreach term $partition_clocks {
+    set latest [expr {[pin_arrival $term] + [partition_insertion [[[$term getInst] getMaster] getName]]}]
+    set target [expr {max($target, $latest)}]
+  }
+  set registers [register_arrival]
+  puts [format "CTS %s: top registers at %.1f ps, latest partition registers at %.1f ps" $level $registers $target]
+  set added 0
+  while { [register_arrival] < $target - 10.0 && $added < 40 } {
+    set register_loads [list [delay_ahead $register_loads [expr {$port_x + 1.0}] $port_y]]
+    incr added
+  }
+  detailed_placement
+  set registers [register_arrival]
+  puts [format "CTS %s: %d delay buffers ahead of the register tree, registers at %.1f ps" $level $added $registers]
+
+  foreach term $partition_clocks {
+    set name [[$term getInst] getName]
+    set insertion [partition_insertion [[[$term getInst] getMaster] getName]]
+    set head [dict get $partition_heads $name]
+    set added 0
+    while { [pin_arrival $term] + $insertion < $registers - 10.0 && $added < 40 } {
+      set head [delay_ahead [list $head] [expr {$port_x + 1.0}] $port_y]
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "CTS %s: %s clock pin at %.1f ps after %d delay buffers, its registers at about %.1f ps" \
+      $level $name [pin_arrival $term] $added [expr {[pin_arrival $term] + $insertion}]]
+  }
+  detailed_placement
 }
 
 # Port budgets now count from the tree's mean arrival, so the SDC is read again.

@@ -28,6 +28,14 @@ stage_time detailed_route $stage_start
 # ASAP7's technology LEF carries no antenna rules, so check_antennas is run
 # for the record only.
 check_antennas -report_file $out/route_antennas.rpt
-puts "ROUTE $level: [expr {[file exists $out/route_drc.rpt] ? [exec grep -c "violation type" $out/route_drc.rpt] : 0}] router violations"
+# The count is taken in Tcl: grep -c exits 1 on a clean report, which
+# would end the stage before the database is written.
+set violations 0
+if { [file exists $out/route_drc.rpt] } {
+  set report [open $out/route_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+puts "ROUTE $level: $violations router violations"
 write_db $out/route.odb
 stage_time route $stage_start

@@ -232,6 +232,12 @@ foreach point $points {
   [$flop findITerm QN] connect $flop_net
   lappend members $flop
   splice_into_chain $flop $x $y $chained
+  # The top's port strips hold no chained flop, so a kit there goes behind
+  # the strip's previous kit, and only the strip's first and last kits link
+  # to the channel flops across a partition.
+  if { $level == "ccu_top" } {
+    lappend chained [list $flop $x $y]
+  }
 
   # Members go side by side around the point, and legalization finds rows.
   set offset [expr {-round(1.85 * $dbu)}]
