@@ -5,6 +5,8 @@ FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
 # The detailed router's last iteration (its own default is 64).
 DROUTE_END_ITER ?= 64
+# 0 keeps the routed database without the ECO's repair and reroute.
+ECO_REPAIR ?= 1
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central
@@ -123,7 +125,7 @@ $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 
 $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/eco.tcl))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
-	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
+	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs

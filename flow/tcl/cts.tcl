@@ -106,6 +106,53 @@ if { $sram_clocks != {} } {
   }
 }
 
+# FAR REGISTERS
+# The top's port strips are reached only across a partition, and the tree
+# builder drives their kits' flops from a buffer in a channel, over 200 um of
+# wire (350 ps of slew after global routing). Loads of a tree net that lie
+# more than 40 um from its driver get a buffer of their own beside them;
+# repeaters that the tree builder spaced along a long wire are left alone.
+if { $level == "ccu_top" } {
+  set far_limit [expr {40 * $dbu}]
+  set far_count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+      if { $term == $driver || ![string match SDF* [[[$term getInst] getMaster] getName]] } { continue }
+      lassign [[$term getInst] getLocation] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+        lappend far [list $term $x $y]
+      }
+    }
+    if { $far == {} } { continue }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set name clkbuf_far_$far_count
+    incr far_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    foreach entry $far {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "CTS $level: $name drives [llength $far] registers more than 40 um from [[$driver getInst] getName]"
+  }
+  detailed_placement
+}
+
 # Each partition's clock pin is fed from the clock port by a buffered wire of
 # its own, along the west strip and the channels, with a buffer every 60 um
 # at most and one beside the pin. Then the two sides are matched at the slow

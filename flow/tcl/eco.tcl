@@ -33,6 +33,15 @@ if { $misses == 0 } {
   stage_time eco $stage_start
   exit
 }
+# ECO_REPAIR=0 keeps the routed database as it is, misses and all: on the
+# quadrant the router stopped at the end of the ECO's routing with a
+# segmentation fault ("checkConnectivity break, net scan_in[3]").
+if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 } {
+  puts "ECO $level: routed timing misses at $misses corners; repair skipped (ECO_REPAIR=0)"
+  write_db $out/eco.odb
+  stage_time eco $stage_start
+  exit
+}
 
 # REPAIR ON THE ROUTED DATABASE
 # Fill comes out so that repair finds room, and goes back before the router

@@ -21,6 +21,12 @@ global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterati
 stage_time global_route $stage_start
 
 # REPAIR ON ROUTED PARASITICS
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the SDC picks when it is read; it is read again on the router's
+# estimate, since sign-off picks it on the extracted layout.
+estimate_parasitics -global_routing
+read_sdc [sdc_file func]
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental

@@ -69,8 +69,9 @@ Open:
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD and OpenSTA, Yosys with read_slang, OpenROAD-flow-scripts in `$FLOW_HOME`
-with its ASAP7 platform, Verilator, Icarus Verilog, and for `make model` the Murphi model checker
-rumur (Debian package `rumur`). CI installs the Debian packages it is missing.
+with its ASAP7 platform and fakeram macros, KLayout (GDS streaming), Verilator, Icarus Verilog
+(the four-state reset run and the scan flush), Python 3, and for `make model` the Murphi model
+checker rumur (Debian package `rumur`). CI installs the Debian packages it is missing.
 
 ## Use
 
@@ -82,11 +83,22 @@ early constraint check at every level and the floorplan and scan target check, a
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
+| `make signoff` | every level to GDS, then the sign-off command on each level and our own checks, with one summary |
+| `make views` | the hand-off views of every level under `build/views` (GDS, DEF, netlists, SPEF, database; LEF and Liberty at SS, TT and FF for the partitions) |
 | `make bench` | sign-off's design and bench groups at every level |
 | `make model` | both Murphi models and the variants that must fail (about 9 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make pictures` | the layout pictures of `runs/images/` (needs ImageMagick's `convert`) |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `place-LEVEL` | flow stages, LEVEL one of ccu_quadrant, ccu_central, ccu_top |
+| `make STAGE-LEVEL` | one flow stage and those it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, final, gds; LEVEL one of ccu_quadrant, ccu_central, ccu_top |
+| `make abstract-LEVEL` | a partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
+| `bash scripts/run_reset_x.sh` | the four-state reset run of the top RTL in Icarus, and its fault |
+| `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
+| `bash scripts/run_flat_timing.sh` | flat timing of the top across the partitions' netlists and SPEFs in sta, both modes, SS setup and FF hold |
+| `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits, channels, the M7 reservation and the drop split |
+
+Each flow stage runs in a fresh OpenROAD session and leaves a database; a stage runs again when
+the content of its inputs changes, not their dates. Detailed routing is pinned to 8 threads
+(`ROUTE_THREADS`), so that its results repeat.
 
 Results go to `build/`, which is not committed.
 
@@ -99,7 +111,7 @@ Results go to `build/`, which is not committed.
 | `tests/cases/` | directed cases that the bench reads |
 | `model/` | Murphi models of the lookup pipeline and of the protocol messages |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | synthesis configuration and the Tcl stages: scan, floorplan, power grid, placement, spares, reports |
+| `flow/` | synthesis configuration, the Tcl stages (scan, floorplan, power grid, placement, spares, clock tree, routing, ECO, extraction, views) and GDS streaming |
 | `designs/`, `signoff/` | sign-off configuration; `signoff/*.limits.toml` are the specification's locked limits |
 | `scripts/` | CI recipe and our own checks |
 | `doc/` | specification, interface, design review |
