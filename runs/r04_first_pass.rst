@@ -178,3 +178,190 @@ The price is a long insertion delay, about 740 ps at SS on both sides, with
 the branches parting at the port, so that little of it is common to a
 path's two ends. A shared trunk with the partitions hung where the
 arrivals meet would keep more of it common; that is open.
+
+Detailed routing
+----------------
+
+Both partitions were routed with the router's default of 64 iterations at
+8 threads, on M2 to M6, with fill and decaps placed first. The router's own
+count fell as follows (ccu_central, then ccu_quadrant)::
+
+   [INFO DRT-0199]   Number of violations = 13339.      (iteration 0, 17 min)
+   [INFO DRT-0199]   Number of violations = 2463.       (iteration 1, 24 min)
+   [INFO DRT-0199]   Number of violations = 1805.       (iteration 2, 17 min)
+   [INFO DRT-0199]   Number of violations = 0.          (8th stubborn tiles iteration)
+   STAGE ccu_central detailed_route 5296.5 s
+
+   [INFO DRT-0199]   Number of violations = 24399.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6346.       (iteration 1)
+   [INFO DRT-0199]   Number of violations = 6044.       (iteration 2)
+   [INFO DRT-0199]   Number of violations = 0.          (7th stubborn tiles iteration)
+   STAGE ccu_quadrant detailed_route 6149.5 s
+
+Each run took about 19 GB. The first central run reached no violation and
+then stopped before writing its database: the stage counted the report's
+lines with ``grep -c``, which exits 1 on an empty report. The count is now
+taken in Tcl, and the central partition was routed again (4,950 s, the same
+result). The quadrant's run had read the stage script before that change,
+and was let finish with a ``grep`` on the machine's path that returns 0 for
+an empty count; its database is the one the corrected script writes.
+
+The router's antenna check found nothing on either partition::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Routed ECO
+----------
+
+On the extracted routed databases::
+
+   TIMING ccu_quadrant eco before ss setup WNS -23.1 ps, hold WNS 20.2 ps
+   TIMING ccu_quadrant eco before ff setup WNS 313.6 ps, hold WNS -5.6 ps
+   TIMING ccu_central eco before ss setup WNS 14.4 ps, hold WNS 4.1 ps
+   TIMING ccu_central eco before ff setup WNS 291.3 ps, hold WNS -8.8 ps
+
+On the quadrant, repair touched 112 nets, and the router ended its reroute
+with a segmentation fault::
+
+   Error: checkConnectivity break, net scan_in[3]
+   make: *** [flow/flow.mk:139: build/flow/ccu_quadrant/eco.odb] Segmentation fault
+
+No time was left in this pass to find the net that repair left half wired,
+so both partitions went on with ``ECO_REPAIR=0``, which keeps the routed
+database as it is. The misses above stand in ``signoff/pending``.
+
+A first sign-off run of both partitions then found thousands of routing and
+DRC faults that the router had not reported, for example::
+
+   fail rules/Min_Area/M2: 14129 in .../routing/violations.txt
+   fail rule/V1.M2.EN.2: 12993 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The ECO stage had written its database after extraction, which drops the
+router's patches from the database in memory. A database that the ECO
+leaves alone is now the routed one, copied, and with it the partitions'
+routing, DRC and LVS checks pass. In the repair path, the patches of nets
+that the reroute does not touch still depend on the router putting them
+back; that path is open with the segmentation fault above.
+
+The top on the committed flow
+-----------------------------
+
+The top ran at commit b1d341d on its partitions' views from global routing
+(the final views were not yet written when it started), with the clock step
+above and one more change found on the way: the tree builder drove the kit
+flops of the south port strip from a buffer in the channel, over 200 um of
+wire, and after global routing that flop's clock pin, picked by the SDC as
+the reference for every port budget, read::
+
+   352.0  116.3  908.2 ^ spare_39_flop/CLK (SDFHx1_ASAP7_75t_L)
+                                  -189.0   slack (VIOLATED)
+
+Registers more than 40 um from their tree buffer now get a buffer beside
+them, and the global routing stage reads the SDC again on its estimate, as
+sign-off reads it on the extracted layout. The tree stage then ended at
++8.8 ps setup (SS) and +7.2 ps hold (FF) on placement wires, with 16,349
+cells, and global routing had no overflow. Hold repair on the router's
+estimate then found 689 endpoints, the worst at a port strip kit's scan
+input, and added 1,866 delay cells::
+
+   [INFO RSZ-0046] Found 689 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -225.878 | -41833.938 | spare_3_flop/SI
+   [INFO RSZ-0032] Inserted 1866 hold buffers.
+
+The incremental global route that follows was still working through
+congestion after more than 40 minutes when this pass had to be recorded,
+so the top has no routed database, GDS or sign-off run yet. The hold
+repair's endpoints and the port strips' clocking are the next things to
+read at the top.
+
+Part 3: sign-off
+================
+
+Each partition had a whole ``signoff run``, and then a second whole run with
+``--record`` once ``signoff/pending`` named exactly what failed; the second
+run's lines::
+
+   SIGNOFF OPEN ccu_quadrant (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN ccu_central (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ccu_quadrant
+     - ccu_central
+   * - setup WNS func, SS / TT / FF (ps)
+     - -23.1 / +212.1 / +327.7
+     - +14.4 / +199.7 / +301.5
+   * - hold WNS func, SS / TT / FF (ps)
+     - +13.1 / +11.0 / -5.6
+     - +12.0 / +4.4 / -8.8
+   * - setup WNS shift, SS (ps)
+     - +7,704
+     - +7,681
+   * - hold WNS shift, SS / TT / FF (ps)
+     - +13.1 / +11.0 / -5.6
+     - +12.0 / +4.4 / -8.8
+   * - DRC (KLayout deck), routing rules, LVS
+     - clean, clean, pass
+     - clean, clean, pass
+   * - antenna
+     - not judged (the kit has no antenna rules)
+     - not judged (the kit has no antenna rules)
+   * - static drop, VDD / VSS
+     - 0.921% / 0.606%
+     - 1.02% / 1.02%
+   * - power on the bench's workload (TT)
+     - 38.8 mW
+     - 67.8 mW
+   * - clock latency / skew / port-register skew (SS)
+     - 333 / 69 / 46 ps
+     - 356 / 185 / 93 ps
+   * - cells placed / logic cells / synthesis cells
+     - 50,265 / 35,618 / 40,821
+     - 33,834 / 24,300 / 30,321
+   * - cell area / core / utilization
+     - 7,238.6 um2 / 19,959.4 um2 / 52.6%
+     - 4,685.9 um2 / 30,051.1 um2 / 54.6%
+   * - SLVT share (own check)
+     - 0.52% of cells
+     - 0.30% of cells
+   * - spare kits (own check)
+     - 39 kits, 0.54% of cell area, farthest cell 17.3 um
+     - 46 kits, 0.99%, farthest cell 19.4 um
+
+The open items, each also in ``signoff/pending``::
+
+   fail setup/func/SS: -0.02305 ns (at least 0), u_control.group_entry[0]$_DFFE_PP_/QN to u_group.replay_row[86]$_DFFE_PP_/D; 18 of 15018 endpoints miss, by 0.1439 ns in all
+   fail hold/func/FF: -0.005562 ns (at least 0), u_miss_table.entry_data[1967]$_DFFE_PP_/QN to u_lookup.u_data_high.u_macro/wd_in[175]; 3 of 15018 endpoints miss
+   fail slew/func/SS: 127 pins over; worst scan_enable_leaf_283/A 0.4211 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
+   fail slew/func/TT: 63.421 ps (at most 60), u_operand.opnd_mask[5]$_DFFE_PP_/CLK; 1 of 7203 pins over
+   (ccu_quadrant)
+
+   fail hold/func/FF: -0.008755 ns (at least 0), g_queue[3].u_queue.entry_line[0][0]$_DFFE_PP_/QN to g_queue[3].u_queue.entry_wait[0]$_SDFF_PN0_/D; 6 of 12767 endpoints miss
+   fail slew/func/SS: 76 pins over; worst clone_1__49153_/SE 0.4675 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[1], scan_in[3], scan_in[7]
+   fail port_skew/func/SS/clk: 0.092628 ns (at most 0.05), g_queue[3].u_queue.credit$_SDFF_PN0_/CLK at 0.4488, mean 0.3562; 170 of 1559 port registers over
+   fail slew/func/TT: 154.67 ps (at most 60), u_crossbar.link_valid[3]$_SDFF_PN0_/CLK; 83 of 5741 pins over
+   (ccu_central)
+
+Causes: the worst slews sit on the scan-enable net (leaf buffer inputs in
+the quadrant, a cloned gate's scan enable in the central partition), which
+is held by case analysis; the electrical repair after placement buffers it
+with the case analysis lifted, the repairs after the tree do not. Why the
+four scan inputs have no port buffer, and which registers carry the
+central partition's port skew and clock slew, was not traced in this pass.
+
+Two structure items are allowed in the configurations with their reasons:
+the quadrant's 64 unread offset bits (bits 1:0 of each lane's byte offset,
+since loads read whole words) and the central partition's fill_req_id[1],
+which stays 0 with two L1 banks.
+
+Own checks on the routed partitions: SLVT share, spare kits, drop split and
+the floorplan and scan check (outline, utilization at the start, macros,
+supplies, halos, pins, layers, 8 chains each, every flop on a chain) all
+pass. The four-state reset run passes on the RTL. The scan flush, flat
+timing and the top's channel and M7 reservation checks on a routed top
+were not run, since the top is not routed.

@@ -4,9 +4,12 @@ Runs
 
 One row per level and run. Setup slack is at the SS corner in func mode,
 with scan flops, clock gates, 5% OCV derates, 10% on the fakeram views and
-30 ps of uncertainty, on placement wire estimates with ideal clocks. Hold,
-overflow and DRC have no figure before clock tree and routing. Area is the
-standard-cell area without macros.
+30 ps of uncertainty. Up to R03 it is on placement wire estimates with ideal
+clocks, and hold, overflow and DRC have no figure. From R04 on, a routed
+level's figures are sign-off's, on the extracted layout with propagated
+clocks, hold at FF in both modes; a level that stopped earlier gives the
+flow's figures at the stage it reached. Area is the standard-cell area
+without macros; utilization is cells and macros over the core, fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +69,39 @@ standard-cell area without macros.
      - not run
      - 1,544
      - 78%
+   * - R04
+     - 66bfb80, b1d341d
+     - ccu_quadrant
+     - GDS, whole sign-off run (OPEN)
+     - -23.1
+     - -143.9
+     - -5.6 (3 endpoints)
+     - 0
+     - 0
+     - 7,239
+     - 52.6%
+   * - R04
+     - 66bfb80, b1d341d
+     - ccu_central
+     - GDS, whole sign-off run (OPEN)
+     - +14.4
+     - 0.0
+     - -8.8 (6 endpoints)
+     - 0
+     - 0
+     - 4,686
+     - 54.6%
+   * - R04
+     - b1d341d
+     - ccu_top
+     - clock tree (global routing not finished)
+     - +8.8 (placement wires)
+     - 0.0
+     - +7.2 (placement wires)
+     - not run
+     - not run
+     - 1,976
+     - n/a
 
 Records:
 
@@ -75,3 +111,7 @@ Records:
   part-select that Verilator misread in Yosys's written Verilog, and its fix.
 - ``r03_placement.rst``: placement of every level, with the layout pictures
   and the worst paths.
+- ``r04_first_pass.rst``: clock trees (the SDC read again after the tree,
+  HB delay cells for hold, the top's partition clocks matched to its
+  registers), routing, the routed ECO, and the partitions' whole sign-off
+  runs, with the layout pictures.

@@ -66,3 +66,11 @@ reason = "scan flops are swapped in and stitched into 8 chains after floorplan, 
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# STRUCTURE
+# The fill request's id is two bits wide, for up to four L1 banks
+# (interface, section Ports); with L1_BANKS = 2 its high bit stays 0.
+[[allow]]
+what = "constant_output"
+names = ["fill_req_id[1]"]
+reason = "fill_req_id carries up to four bank numbers; with two L1 banks bit 1 is always 0"

@@ -27,9 +27,11 @@ unset_case_analysis [get_ports scan_enable]
 set misses [extracted_slacks before]
 set_case_analysis 0 [get_ports scan_enable]
 
+# Extraction drops the router's patches from the database in memory, so a
+# database that the ECO leaves alone is the routed one, copied.
 if { $misses == 0 } {
   puts "ECO $level: routed timing met at every corner, no change"
-  write_db $out/eco.odb
+  file copy -force $out/route.odb $out/eco.odb
   stage_time eco $stage_start
   exit
 }
@@ -38,7 +40,7 @@ if { $misses == 0 } {
 # segmentation fault ("checkConnectivity break, net scan_in[3]").
 if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 } {
   puts "ECO $level: routed timing misses at $misses corners; repair skipped (ECO_REPAIR=0)"
-  write_db $out/eco.odb
+  file copy -force $out/route.odb $out/eco.odb
   stage_time eco $stage_start
   exit
 }

@@ -9,38 +9,43 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Placed top level](doc/images/ccu_top_place.png)
+![Routed quadrant partition](runs/images/ccu_quadrant_final.png)
 
-The top level after placement (run R03 in `runs/`): quadrants 0 and 1 on the north edge, 2 and 3
-mirrored on the south edge, the central partition between them, port strips along both long edges
-and the configuration and fill pipeline in the west strip.
+The routed quadrant partition (run R04 in `runs/`): the L0 tag and data macros on the south edge,
+scheduler and operand pins along the north edge, the L1 link pins in the middle of the south edge.
 
 ## Status
 
-The figures below come from the runs named in the table; R03's quadrant figures are from commit
-882d52b. The design is **not signed off**: it has been
-taken through placement at every level, and clock tree, routing, GDS and the whole sign-off run
-are still to come. Open items, each with its figure, are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below). Both partitions are routed to
+GDS and have had a whole sign-off run, each ending SIGNOFF OPEN with the misses in
+`signoff/pending`; the top level is placed, clocked and globally routed but not yet detail-routed,
+so it has no whole run. Figures come from run R04 (`runs/r04_first_pass.rst`): the partitions'
+stages up to global routing ran at commit 66bfb80 and their later stages at commit b1d341d (whose
+changes to shared stage scripts are guarded to the top), the top's at commit b1d341d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | placed WNS +84.0 ps quadrant, +141.7 ps central, +6.5 ps top, TNS 0 (ideal clocks, placement wires) | R03 |
-| Hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | |
-| Modes | func and shift | SDCs for both at every level; sign-off's early check passes in both | CI |
-| Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; held to the limits by the early check | CI |
-| Vt mix | SLVT at most 35% of cells | 0.0% quadrant, 0.0% central, 0.0% top after placement | R03 |
-| Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 197.4 x 98.8 um at 46.3%; central 244.9 x 122.6 um at 52%; die 404.8 x 349.4 um | R03 |
-| Channels | at most 10 um | 9.9 and 9.6 um | R03 |
-| Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | quadrant pins checked by the floorplan check; top placed as the plan | CI, R03 |
-| Routing layers | partitions M1 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions set to M2 to M6 (checked); top reservation and M8/M9 mesh built, not yet checked | R03 |
-| Static IR drop | 2.5% per rail (1.5% partition + 1.0% top) | not measured | |
-| Uniform L0 hit latency | at most 6 cycles | 6 | bench, workload |
-| Operand throughput | 512 bytes per cycle | 512 | bench, workload |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.65%, 17.4 um; central 1.32%, 16.8 um; top 3.59%, 36.8 um with 12 cells beyond 20 um (miss) | R03 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 40,883 / 29,146 / 12,565 placed standard cells; L1_BANKS = 2 | R01, R03 |
-| Bench on RTL | every run passes | 10 of 10 runs | CI |
-| Mutants | 26 of 30, and 14 of 20 in control logic | quadrant 29/30, 20/20; central 30/30, 16/20; top 29/30, 18/20 | bench |
-| Coverage | 90% of lines and branches | above 99% at every level | bench |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant -23.1 ps (18 endpoints, TNS -143.9 ps, miss); central +14.4 ps; top not routed | R04 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant -5.6 ps (3 endpoints, miss); central -8.8 ps (6 endpoints, miss); top not routed | R04 sign-off |
+| Modes | func and shift | both timed at SS, TT and FF at every routed level | R04 sign-off |
+| Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at both partitions | R04, CI |
+| DRC and antenna | clean | DRC clean at both partitions (KLayout deck and the router's rules); antenna not judged by sign-off, since the ASAP7 kit has no antenna rules (the router's own check finds 0) | R04 sign-off |
+| Vt mix | SLVT at most 35% of cells | 0.52% quadrant, 0.30% central after routing; 0.27% top after placement | R04 |
+| Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
+| Utilization after routing | none set | quadrant 52.6%, central 54.6% of the core (cells and macros, fill aside) | R04 sign-off |
+| Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R04 |
+| Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
+| Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6 (checked); the top's reservation is built and its supply vias checked against it | R04 |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top not measured | R04 sign-off |
+| Uniform L0 hit latency | at most 6 cycles | 6 | bench |
+| Operand throughput | 512 bytes per cycle | 512 | bench |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um (routed); top 3.88%, 19.5 um (placed) | R04 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss) | R04 sign-off |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 12,654 placed | R04 |
+| Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW | R04 sign-off |
+| Bench on RTL | every run passes | 13 of 13 items at each partition's run | CI, R04 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
+| Coverage | 90% of lines and branches | passes at every level | CI |
 
 Closed:
 
@@ -48,22 +53,38 @@ Closed:
   the model findings recorded (`doc/`).
 - Both Murphi models pass, and seven variants that must fail do (`make model`).
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
-- L1_BANKS set to 2 from the first synthesis (R01).
 - Constraints by level and mode; sign-off's early check passes at every level.
-- Placement at every level with setup met at SS on placement wires (R03).
+- Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
+  on chains, all 44 traced by the floorplan check.
+- Both partitions through clock tree, routing, extraction and GDS, with LEF and Liberty views at
+  SS, TT and FF, each corner written in a session of its own from an SDC without
+  set_driving_cell; gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+  power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions pass at both.
+- Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
+  reservation, the drop split, the floorplan and scan check, the four-state reset run and the
+  scan flush.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- Clock tree, routing, GDS and the whole sign-off run at every level; every check that needs them
-  stands in `signoff/pending`.
-- Spare kits at the top: 12 cells lie beyond 20 um of a kit.
+- The top: detailed routing, GDS and its whole run; the flat timing across the hierarchy and the
+  scan flush of the routed top wait on it.
+- Timing misses at both partitions: the routed ECO's reroute ended in a router segmentation
+  fault on the quadrant, so neither partition's last setup and hold misses were repaired.
+- Scan-enable slew and port buffers on some scan_in ports at both partitions; clock slew and
+  port-register skew at the central partition.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
-- Scan flush simulation, the four-state reset simulation, flat timing across the hierarchy, the
-  M7 reservation check and the drop split have no script of their own yet.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
   bank; the interface sets no bound, and the central partition bounds the wait to two batches.
+- `make signoff` has been run in parts only (each stage, each sign-off run and each check), not
+  end to end from an empty build folder.
+
+### RTL freeze
+
+The RTL is frozen as of commit c75eb59, the last change being the reset of `opnd_last` and
+`opnd_late`, which the four-state reset run found unknown after reset. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
