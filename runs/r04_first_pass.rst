@@ -10,9 +10,10 @@ tree and hold repair, the runs on the frozen outlines that reached GDS, and
 the sign-off results.
 
 Commits: the partitions' stages up to global routing ran at commit 66bfb80,
-their detailed routing and later stages at commit 0cc4c87, whose changes to
-the shared stage scripts are guarded to the top and leave the partitions'
-stages as they were. The top ran at commit 0cc4c87. Timing figures are at
+their detailed routing with the stage script of commit 0cc4c87, and their
+ECO, extraction, GDS, views and sign-off runs at commit d888e50. The changes
+to the shared stage scripts in between are guarded to the top and leave the
+partitions' stages as they were. The top's stages ran at commit b1d341d. Timing figures are at
 SS (setup) and FF (hold) in func mode with the hold repair seeing the shift
 paths (scan enable free), on placement or global-route estimates where the
 stage says so.

@@ -70,7 +70,7 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 1,544
      - 78%
    * - R04
-     - 66bfb80, b1d341d
+     - 66bfb80, 0cc4c87, d888e50
      - ccu_quadrant
      - GDS, whole sign-off run (OPEN)
      - -23.1
@@ -81,7 +81,7 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 7,239
      - 52.6%
    * - R04
-     - 66bfb80, b1d341d
+     - 66bfb80, 0cc4c87, d888e50
      - ccu_central
      - GDS, whole sign-off run (OPEN)
      - +14.4

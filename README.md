@@ -20,8 +20,10 @@ The design is **not signed off**. The RTL is frozen (see below). Both partitions
 GDS and have had a whole sign-off run, each ending SIGNOFF OPEN with the misses in
 `signoff/pending`; the top level is placed, clocked and globally routed but not yet detail-routed,
 so it has no whole run. Figures come from run R04 (`runs/r04_first_pass.rst`): the partitions'
-stages up to global routing ran at commit 66bfb80 and their later stages at commit b1d341d (whose
-changes to shared stage scripts are guarded to the top), the top's at commit b1d341d.
+stages up to global routing ran at commit 66bfb80, their detailed routing with the stage script of
+commit 0cc4c87, and their ECO, extraction, GDS, views and sign-off runs at commit d888e50 (later
+changes to the shared stage scripts are guarded to the top); the top's stages ran at commit
+b1d341d.
 
 | target | specification | measured | run |
 |---|---|---|---|
