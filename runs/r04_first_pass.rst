@@ -366,3 +366,16 @@ supplies, halos, pins, layers, 8 chains each, every flop on a chain) all
 pass. The four-state reset run passes on the RTL. The scan flush, flat
 timing and the top's channel and M7 reservation checks on a routed top
 were not run, since the top is not routed.
+
+The top's own checks after the tree (``run_layout_checks.sh ccu_top
+build/flow/ccu_top/cts.odb``)::
+
+   PASS m7_reservation/obstructions: 2167 of 2167 reserved tracks of 6500 obstructed over the whole die
+   PASS vt_mix: 156 of 16349 standard cells in ccu_top are SLVT, 0.95% by count (at most 35%) and 1.12% of 1981.2 um2 by area
+   PASS spares/area: 60 kits, 60.5 um2, 3.05% of 1981.2 um2 standard-cell area (at most 4%)
+   FAIL spares/reach: farthest of 16349 cells is 30.9 um from a whole kit (clkbuf_2_1_1_clk_regs), 12 cells beyond 20 um
+
+The kits go in after placement repair and before the tree, so the tree's
+buffers and the wire repeaters that it adds in the channels and the gap
+between the quadrants are not served. The M7 check's wire half has nothing
+to judge before routing.

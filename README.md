@@ -32,7 +32,7 @@ b1d341d.
 | Modes | func and shift | both timed at SS, TT and FF at every routed level | R04 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at both partitions | R04, CI |
 | DRC and antenna | clean | DRC clean at both partitions (KLayout deck and the router's rules); antenna not judged by sign-off, since the ASAP7 kit has no antenna rules (the router's own check finds 0) | R04 sign-off |
-| Vt mix | SLVT at most 35% of cells | 0.52% quadrant, 0.30% central after routing; 0.27% top after placement | R04 |
+| Vt mix | SLVT at most 35% of cells | 0.52% quadrant, 0.30% central after routing; 0.95% top after the tree | R04 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 52.6%, central 54.6% of the core (cells and macros, fill aside) | R04 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R04 |
@@ -41,7 +41,7 @@ b1d341d.
 | Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top not measured | R04 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um (routed); top 3.88%, 19.5 um (placed) | R04 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um (routed); top 3.05%, but 12 tree buffers beyond 20 um, farthest 30.9 um (after the tree, miss) | R04 |
 | Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss) | R04 sign-off |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 12,654 placed | R04 |
 | Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW | R04 sign-off |
@@ -74,6 +74,8 @@ Open (each with its figure in `signoff/pending`):
   fault on the quadrant, so neither partition's last setup and hold misses were repaired.
 - Scan-enable slew and port buffers on some scan_in ports at both partitions; clock slew and
   port-register skew at the central partition.
+- Spare kits at the top: the tree's buffers, placed after the kits, leave 12 cells beyond 20 um
+  of a kit.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
@@ -99,9 +101,12 @@ checker rumur (Debian package `rumur`). CI installs the Debian packages it is mi
 ## Use
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs sign-off's lock, design,
-bench and mutants groups at every level, the flow of the quadrant through placement, sign-off's
-early constraint check at every level and the floorplan and scan target check, and closes with a
-`N passed, N failed` line.
+bench, coverage and mutants checks at every level, the flow of the quadrant through placement
+and the synthesis of the other levels, sign-off's early constraint check at every level, the
+floorplan and scan check on the placed quadrant with its fault script, the SLVT and spare-kit
+checks on it, the fault scripts of the layout checks, and the four-state reset run, and closes
+with a `N passed, N failed` line. CI does not route: the routed results come from the runs in
+`runs/`.
 
 | command | what it does |
 |---|---|
