@@ -5,8 +5,9 @@ FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
 # The detailed router's last iteration (its own default is 64).
 DROUTE_END_ITER ?= 64
-# 0 keeps the routed database without the ECO's repair and reroute.
-ECO_REPAIR ?= 1
+# swap repairs setup by Vt swaps without rerouting, 1 repairs and reroutes
+# (new cells), 0 keeps the routed database.
+ECO_REPAIR ?= swap
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central

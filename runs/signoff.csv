@@ -30,8 +30,8 @@ ccu_quadrant,excepted_endpoints,0
 ccu_quadrant,exceptions,2
 ccu_quadrant,hold_slack_ns,-0.005562
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,38.7697
-ccu_quadrant,setup_slack_ns,-0.02305
+ccu_quadrant,power_mw,38.7775
+ccu_quadrant,setup_slack_ns,0.005363
 ccu_quadrant,synth_cells,40821
 ccu_quadrant,timed_endpoints,32224
 ccu_quadrant,wire_length_um,466521

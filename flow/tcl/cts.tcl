@@ -107,13 +107,40 @@ if { $sram_clocks != {} } {
 }
 
 # FAR REGISTERS
-# The top's port strips are reached only across a partition, and the tree
-# builder drives their kits' flops from a buffer in a channel, over 200 um of
-# wire (350 ps of slew after global routing). Loads of a tree net that lie
-# more than 40 um from its driver get a buffer of their own beside them;
-# repeaters that the tree builder spaced along a long wire are left alone.
+# The top's port strips and the east side are reached only across a
+# partition, and the tree builder drives their kits' flops from a buffer in
+# a channel, over 200 um of wire. Hung there, or behind one more buffer
+# beside them, those registers were clocked 100 to 200 ps after the rest
+# (R04: 2,246 registers at 696 to 953 ps at SS after global routing, the
+# late ones all far), which cost 1,700 hold cells at the tree and 1,900
+# more at global routing. Loads of a tree net that lie more than 40 um from
+# its driver are taken off it here. Those on the ungated tree are grouped
+# (30 um), and each group gets a driver beside it, fed by a buffered wire of
+# its own from the clock port (built and matched below, as the partitions'
+# pins are). Those behind a clock gate keep the gate's clock through a
+# buffer beside them.
+proc ungated_nets { root_net } {
+  set nets {}
+  set pending [list $root_net]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" } { continue }
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if { [$term getIoType] == "INPUT" && [string match BUF* [[[$term getInst] getMaster] getName]] } {
+        lappend pending [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set far_groups {}
 if { $level == "ccu_top" } {
   set far_limit [expr {40 * $dbu}]
+  set ungated [ungated_nets $clock_net]
+  set far_ungated {}
   set far_count 0
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } { continue }
@@ -129,6 +156,14 @@ if { $level == "ccu_top" } {
       }
     }
     if { $far == {} } { continue }
+    if { [lsearch -exact $ungated $net] >= 0 } {
+      foreach entry $far {
+        [lindex $entry 0] disconnect
+        lappend far_ungated $entry
+      }
+      puts "CTS $level: [llength $far] registers more than 40 um from [[$driver getInst] getName] taken off the tree"
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach entry $far {
@@ -148,9 +183,153 @@ if { $level == "ccu_top" } {
     [$buffer findITerm Y] connect $far_net
     $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $buffer setPlacementStatus PLACED
-    puts "CTS $level: $name drives [llength $far] registers more than 40 um from [[$driver getInst] getName]"
+    puts "CTS $level: $name drives [llength $far] gated registers more than 40 um from [[$driver getInst] getName]"
   }
+
+  # Tree buffers left with no load are removed, from the leaves up.
+  set removed 1
+  while { $removed } {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { ![string match BUF* [[$inst getMaster] getName]] } { continue }
+      set out_net [[$inst findITerm Y] getNet]
+      if { $out_net == "NULL" || [$out_net getSigType] != "CLOCK" } { continue }
+      if { [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0 } {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+      }
+    }
+  }
+
+  # Groups: each far register joins the first group whose seed lies within 30 um.
+  set group_limit [expr {30 * $dbu}]
+  set seeds {}
+  foreach entry $far_ungated {
+    lassign $entry term x y
+    set found -1
+    for { set i 0 } { $i < [llength $seeds] } { incr i } {
+      lassign [lindex $seeds $i] seed_x seed_y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_limit } {
+        set found $i
+        break
+      }
+    }
+    if { $found < 0 } {
+      lappend seeds [list $x $y]
+      lappend far_groups [list $entry]
+    } else {
+      lset far_groups $found [concat [lindex $far_groups $found] [list $entry]]
+    }
+  }
+  puts "CTS $level: [llength $far_ungated] far registers of the ungated tree in [llength $far_groups] groups"
   detailed_placement
+}
+
+# PATHS THROUGH THE CHANNELS
+# A grid of 2 um cells over the die: a cell is free where no partition lies
+# (the wire may run there), and placeable where a buffer may also stand (not
+# under a placement blockage, away from the die edge). One breadth-first
+# search from the clock port gives the shortest free path to any cell.
+proc build_channel_grid { start_x start_y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set step 2.0
+  set ::grid_step $step
+  set ::grid_nx [expr {int([$die dx] / $dbu / $step)}]
+  set ::grid_ny [expr {int([$die dy] / $dbu / $step)}]
+  set die_w [expr {[$die dx] / double($dbu)}]
+  set die_h [expr {[$die dy] / double($dbu)}]
+  set hard {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend hard [list [expr {[$box xMin] / double($dbu) - 0.5}] [expr {[$box yMin] / double($dbu) - 0.5}] \
+        [expr {[$box xMax] / double($dbu) + 0.5}] [expr {[$box yMax] / double($dbu) + 0.5}]]
+    }
+  }
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend soft [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+      [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+  }
+  array unset ::grid_free
+  array unset ::grid_place
+  for { set i 0 } { $i < $::grid_nx } { incr i } {
+    for { set j 0 } { $j < $::grid_ny } { incr j } {
+      set x [expr {($i + 0.5) * $step}]
+      set y [expr {($j + 0.5) * $step}]
+      set free 1
+      foreach box $hard {
+        lassign $box x0 y0 x1 y1
+        if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } { set free 0; break }
+      }
+      set place [expr {$free && $x > 2.0 && $x < $die_w - 2.0 && $y > 2.0 && $y < $die_h - 2.0}]
+      if { $place } {
+        foreach box $soft {
+          lassign $box x0 y0 x1 y1
+          if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } { set place 0; break }
+        }
+      }
+      set ::grid_free($i,$j) $free
+      set ::grid_place($i,$j) $place
+    }
+  }
+  # Search from the free cell nearest the start.
+  lassign [nearest_grid_cell $start_x $start_y grid_free] si sj
+  array unset ::grid_parent
+  set ::grid_parent($si,$sj) {}
+  set frontier [list [list $si $sj]]
+  while { $frontier != {} } {
+    set next {}
+    foreach cell $frontier {
+      lassign $cell i j
+      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+        set ni [expr {$i + $di}]
+        set nj [expr {$j + $dj}]
+        if { $ni < 0 || $nj < 0 || $ni >= $::grid_nx || $nj >= $::grid_ny } { continue }
+        if { !$::grid_free($ni,$nj) || [info exists ::grid_parent($ni,$nj)] } { continue }
+        set ::grid_parent($ni,$nj) [list $i $j]
+        lappend next [list $ni $nj]
+      }
+    }
+    set frontier $next
+  }
+}
+
+proc nearest_grid_cell { x y kind } {
+  set best {}
+  set best_distance 1e18
+  for { set i 0 } { $i < $::grid_nx } { incr i } {
+    for { set j 0 } { $j < $::grid_ny } { incr j } {
+      if { ![set ::${kind}($i,$j)] } { continue }
+      set distance [expr {abs(($i + 0.5) * $::grid_step - $x) + abs(($j + 0.5) * $::grid_step - $y)}]
+      if { $distance < $best_distance } {
+        set best [list $i $j]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# The path from the port to the placeable cell nearest (x, y), in um, as a
+# list of points from the port.
+proc channel_path { x y } {
+  lassign [nearest_grid_cell $x $y grid_place] i j
+  if { ![info exists ::grid_parent($i,$j)] } {
+    error "no free path from the clock port to ($x, $y)"
+  }
+  set points {}
+  set cell [list $i $j]
+  while { $cell != {} } {
+    lassign $cell i j
+    set points [linsert $points 0 [list [expr {($i + 0.5) * $::grid_step}] [expr {($j + 0.5) * $::grid_step}] $::grid_place($i,$j)]]
+    set cell $::grid_parent($i,$j)
+  }
+  return $points
 }
 
 # Each partition's clock pin is fed from the clock port by a buffered wire of
@@ -171,12 +350,16 @@ proc partition_insertion { master_name } {
   return $insertion
 }
 
+# The mean arrival at the top's registers on the tree (the far groups,
+# matched on their own, left out).
+set far_nets {}
 proc register_arrival {} {
   estimate_parasitics -placement
   set sum 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [string match SDF* [[$inst getMaster] getName]] } {
+      if { [lsearch -exact $::far_nets [[$inst findITerm CLK] getNet]] >= 0 } { continue }
       set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
       if { abs($arrival) < 1e9 } {
         set sum [expr {$sum + $arrival}]
@@ -185,6 +368,30 @@ proc register_arrival {} {
     }
   }
   return [expr {$sum / $count}]
+}
+
+# The mean arrival at the registers that a group driver clocks.
+proc group_arrival { driver } {
+  set sum 0.0
+  set count 0
+  foreach term [[[$driver findITerm Y] getNet] getITerms] {
+    if { [$term getIoType] != "INPUT" } { continue }
+    set sum [expr {$sum + [pin_arrival $term]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# A delay buffer beside the given load, between it and its net.
+proc delay_before { term } {
+  set inst [$term getInst]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$term getNet]
+  set buffer [clock_buffer BUFx4_ASAP7_75t_L $net [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $term disconnect
+  $term connect [[$buffer findITerm Y] getNet]
+  return [$buffer findITerm A]
 }
 
 proc pin_arrival { term } {
@@ -208,8 +415,7 @@ proc clock_buffer { master input_net x y } {
 
 # A delay buffer beside the port, ahead of the given loads of the port's net.
 proc delay_ahead { loads x y } {
-  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-  set buffer [clock_buffer BUFx4_ASAP7_75t_L $port_net $x $y]
+  set buffer [clock_buffer BUFx4_ASAP7_75t_L $::root_net $x $y]
   set net [[$buffer findITerm Y] getNet]
   foreach term $loads {
     $term disconnect
@@ -225,7 +431,16 @@ if { $partition_clocks != {} } {
   set port_y [expr {[$port_box yMin] / double($dbu)}]
   set central_box [[$block findInst u_central] getBBox]
   set strip_x [expr {([$central_box xMin] / double($dbu)) / 2.0}]
+  # One BUFx16f beside the port drives every branch below: left to the
+  # port's own driver, 45 branch heads slowed the port by some 180 ps, and
+  # each branch taken off it sped up the others.
   set register_loads [$clock_net getITerms]
+  set root_buffer [clock_buffer BUFx16f_ASAP7_75t_L $clock_net [expr {$port_x + 1.0}] $port_y]
+  set root_net [[$root_buffer findITerm Y] getNet]
+  foreach term $register_loads {
+    $term disconnect
+    $term connect $root_net
+  }
 
   set partition_heads {}
   foreach term $partition_clocks {
@@ -242,7 +457,7 @@ if { $partition_clocks != {} } {
       set channel_y [expr {$pin_y > $port_y ? $pin_y - 4.0 : $pin_y + 4.0}]
       set points [list [list $port_x $port_y] [list $strip_x $port_y] [list $strip_x $channel_y] [list $pin_x $channel_y]]
     }
-    set net $clock_net
+    set net $root_net
     set head {}
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
       lassign $a x0 y0
@@ -260,39 +475,191 @@ if { $partition_clocks != {} } {
     $term connect $net
     dict set partition_heads [$partition getName] $head
   }
+
+  # Each group of far registers: a BUFx8 beside them, fed from a buffer at
+  # the port over the shortest free path, with a BUFx12 at the last
+  # placeable point before each 60 um of wire.
+  set group_heads {}
+  set group_drivers {}
+  if { $far_groups != {} } {
+    build_channel_grid $port_x $port_y
+  }
+  set group_index 0
+  foreach group $far_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1] / double($dbu)}]
+      set sum_y [expr {$sum_y + [lindex $entry 2] / double($dbu)}]
+    }
+    set group_x [expr {$sum_x / [llength $group]}]
+    set group_y [expr {$sum_y / [llength $group]}]
+    set points [channel_path $group_x $group_y]
+    set buffer [clock_buffer BUFx12_ASAP7_75t_L $root_net $port_x $port_y]
+    set head [$buffer findITerm A]
+    set net [[$buffer findITerm Y] getNet]
+    set run 0.0
+    set last_place {}
+    set previous [lindex $points 0]
+    set buffers 1
+    foreach point [lrange $points 1 end-1] {
+      set run [expr {$run + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      set previous $point
+      if { [lindex $point 2] } { set last_place $point }
+      if { $run >= 58.0 && $last_place != {} } {
+        set buffer [clock_buffer BUFx12_ASAP7_75t_L $net [lindex $last_place 0] [lindex $last_place 1]]
+        set net [[$buffer findITerm Y] getNet]
+        set run [expr {abs([lindex $point 0] - [lindex $last_place 0]) + abs([lindex $point 1] - [lindex $last_place 1])}]
+        set last_place {}
+        incr buffers
+      }
+    }
+    lassign [lindex $points end] end_x end_y
+    set driver [clock_buffer BUFx8_ASAP7_75t_L $net $end_x $end_y]
+    set driver_net [[$driver findITerm Y] getNet]
+    foreach entry $group {
+      [lindex $entry 0] connect $driver_net
+    }
+    lappend group_heads $head
+    lappend group_drivers $driver
+    lappend far_nets $driver_net
+    puts [format "CTS %s: far group %d, %d registers near (%.1f, %.1f) um, %d buffers over %d um of path" \
+      $level $group_index [llength $group] $group_x $group_y $buffers [expr {round([llength $points] * $::grid_step)}]]
+    incr group_index
+  }
   detailed_placement
 
-  # The latest partition sets the registers' arrival.
+  # Where each far group's buffers stand after legalization.
+  foreach driver $group_drivers {
+    puts [format "CTS %s: far group of %s at %.1f ps before matching" $level [$driver getName] [group_arrival $driver]]
+  }
+
+  # The latest partition or far group sets the registers' arrival.
   set target [register_arrival]
   foreach term $partition_clocks {
     set latest [expr {[pin_arrival $term] + [partition_insertion [[[$term getInst] getMaster] getName]]}]
     set target [expr {max($target, $latest)}]
   }
+  foreach driver $group_drivers {
+    set target [expr {max($target, [group_arrival $driver])}]
+  }
   set registers [register_arrival]
-  puts [format "CTS %s: top registers at %.1f ps, latest partition registers at %.1f ps" $level $registers $target]
-  set added 0
+  puts [format "CTS %s: top registers at %.1f ps, latest partition or far group at %.1f ps" $level $registers $target]
+
+  # Each timing update after a clock edit is slow, so the delay of one
+  # BUFx4 stage is measured once and chains are added whole, then corrected.
+  set register_head [delay_ahead $register_loads [expr {$port_x + 1.0}] $port_y]
+  set after_one [register_arrival]
+  set register_head [delay_ahead [list $register_head] [expr {$port_x + 1.0}] $port_y]
+  set after_one [register_arrival]
+  set register_head [delay_ahead [list $register_head] [expr {$port_x + 1.0}] $port_y]
+  set after_two [register_arrival]
+  set stage_delay [expr {max(5.0, $after_two - $after_one)}]
+  set after_one $after_two
+  set added 3
+  set count [expr {int(ceil(($target - 10.0 - $after_one) / $stage_delay))}]
+  for { set i 0 } { $i < $count && $added < 40 } { incr i } {
+    set register_head [delay_ahead [list $register_head] [expr {$port_x + 1.0}] $port_y]
+    incr added
+  }
   while { [register_arrival] < $target - 10.0 && $added < 40 } {
-    set register_loads [list [delay_ahead $register_loads [expr {$port_x + 1.0}] $port_y]]
+    set register_head [delay_ahead [list $register_head] [expr {$port_x + 1.0}] $port_y]
     incr added
   }
   detailed_placement
   set registers [register_arrival]
-  puts [format "CTS %s: %d delay buffers ahead of the register tree, registers at %.1f ps" $level $added $registers]
+  puts [format "CTS %s: %d delay buffers ahead of the register tree (%.1f ps a stage), registers at %.1f ps" \
+    $level $added $stage_delay $registers]
 
+  # Partitions and far groups: the count from the stage delay, then one
+  # more stage where a side still falls short by more than 10 ps.
+  set partition_pads {}
   foreach term $partition_clocks {
     set name [[$term getInst] getName]
     set insertion [partition_insertion [[[$term getInst] getMaster] getName]]
+    set count [expr {int(round(($registers - [pin_arrival $term] - $insertion) / $stage_delay))}]
     set head [dict get $partition_heads $name]
-    set added 0
-    while { [pin_arrival $term] + $insertion < $registers - 10.0 && $added < 40 } {
+    for { set i 0 } { $i < $count && $i < 40 } { incr i } {
       set head [delay_ahead [list $head] [expr {$port_x + 1.0}] $port_y]
-      estimate_parasitics -placement
-      incr added
     }
-    puts [format "CTS %s: %s clock pin at %.1f ps after %d delay buffers, its registers at about %.1f ps" \
-      $level $name [pin_arrival $term] $added [expr {[pin_arrival $term] + $insertion}]]
+    dict set partition_heads $name $head
+    dict set partition_pads $name [expr {max(0, $count)}]
+  }
+  if { $group_drivers != {} } {
+    set latest_group 0.0
+    foreach driver $group_drivers {
+      set latest_group [expr {max($latest_group, [group_arrival $driver])}]
+    }
+    set shared_count [expr {int(floor(($registers - $latest_group) / $stage_delay))}]
+    set shared {}
+    for { set i 0 } { $i < $shared_count && $i < 40 } { incr i } {
+      set shared [delay_ahead [expr {$shared == {} ? $group_heads : [list $shared]}] [expr {$port_x + 1.0}] $port_y]
+    }
+    puts "CTS $level: [expr {max(0, $shared_count)}] delay buffers shared by the far groups"
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach driver $group_drivers {
+      lappend arrivals [group_arrival $driver]
+    }
+    set new_heads {}
+    foreach driver $group_drivers head $group_heads arrival $arrivals {
+      set count [expr {int(round(($registers - $arrival) / $stage_delay))}]
+      for { set i 0 } { $i < $count && $i < 40 } { incr i } {
+        set head [delay_before $head]
+      }
+      lappend new_heads $head
+    }
+    set group_heads $new_heads
   }
   detailed_placement
+  estimate_parasitics -placement
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set short 0
+    foreach term $partition_clocks {
+      set name [[$term getInst] getName]
+      set insertion [partition_insertion [[[$term getInst] getMaster] getName]]
+      set gap [expr {$registers - [pin_arrival $term] - $insertion}]
+      if { $gap > 10.0 } {
+        set count [expr {max(1, int(round($gap / $stage_delay)))}]
+        for { set i 0 } { $i < $count } { incr i } {
+          dict set partition_heads $name [delay_ahead [list [dict get $partition_heads $name]] [expr {$port_x + 1.0}] $port_y]
+          dict incr partition_pads $name
+        }
+        incr short
+      }
+    }
+    if { $short == 0 } { break }
+    estimate_parasitics -placement
+  }
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set new_heads {}
+    set short 0
+    foreach driver $group_drivers head $group_heads {
+      set gap [expr {$registers - [group_arrival $driver]}]
+      if { $gap > 10.0 } {
+        set count [expr {max(1, int(round($gap / $stage_delay)))}]
+        for { set i 0 } { $i < $count } { incr i } {
+          set head [delay_before $head]
+        }
+        incr short
+      }
+      lappend new_heads $head
+    }
+    set group_heads $new_heads
+    if { $short == 0 } { break }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach term $partition_clocks {
+    set name [[$term getInst] getName]
+    set insertion [partition_insertion [[[$term getInst] getMaster] getName]]
+    puts [format "CTS %s: %s clock pin at %.1f ps after %d delay buffers, its registers at about %.1f ps" \
+      $level $name [pin_arrival $term] [dict get $partition_pads $name] [expr {[pin_arrival $term] + $insertion}]]
+  }
+  foreach driver $group_drivers {
+    puts [format "CTS %s: far group of %s at %.1f ps" $level [$driver getName] [group_arrival $driver]]
+  }
 }
 
 # Port budgets now count from the tree's mean arrival, so the SDC is read again.

@@ -1,53 +1,169 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
 set ::clock_tree_built 1
+
+# EXTRACTION APART
+# Extraction drops the router's patches from the database in memory, and a
+# database edited and routed after that came out with sign-off faults, so
+# each extraction runs in a session of its own and this one reads its SPEF.
+proc extract_apart { db label } {
+  set spef $::out/eco_$label.spef
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -threads [ord::thread_count] -log $::out/eco_extract_$label.log flow/tcl/extract.tcl
+  if { ![file exists $spef] } {
+    error "extraction of $db wrote no $spef"
+  }
+  foreach view_corner $::corners {
+    read_spef -corner $view_corner $spef
+  }
+}
+
 load_design $out/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+extract_apart $out/route.odb before
 
-# ROUTED TIMING
-proc extracted_slacks { label } {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/eco_$label.spef
-  foreach view_corner $::corners {
-    read_spef -corner $view_corner $::out/eco_$label.spef
-  }
+# ROUTED TIMING AND DESIGN RULES
+# Hold and slew are judged with the scan enable free, as shift mode sees them.
+proc routed_misses { label } {
+  unset_case_analysis [get_ports scan_enable]
   set misses 0
   foreach view_corner $::corners {
     set setup [sta::worst_slack -max -corner $view_corner]
     set hold [sta::worst_slack -min -corner $view_corner]
     puts [format "TIMING %s eco %s %s setup WNS %.1f ps, hold WNS %.1f ps" $::level $label $view_corner $setup $hold]
-    if { $setup < 0 || $hold < 0 } { incr misses }
+    if { $setup < 0 } { incr misses }
+    if { $hold < 0 } { incr misses }
   }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "DRV $::level eco $label: $slew slew and $cap capacitance violations"
+  set misses [expr {$misses + $slew + $cap}]
+  set unbuffered [unbuffered_inputs]
+  puts "PORTS $::level eco $label: [llength $unbuffered] inputs meet logic with no buffer: [lmap term $unbuffered {$term getName}]"
+  set misses [expr {$misses + [llength $unbuffered]}]
+  set slow_clocks [slow_clock_nets]
+  puts "CLOCK $::level eco $label: [llength $slow_clocks] leaf nets with a sink slew over $::clock_slew_limit ps at the slow corner"
+  set misses [expr {$misses + [llength $slow_clocks]}]
+  set_case_analysis 0 [get_ports scan_enable]
   return $misses
 }
 
-# The scan enable is held in func mode, so shift hold is judged with it free.
-unset_case_analysis [get_ports scan_enable]
-set misses [extracted_slacks before]
-set_case_analysis 0 [get_ports scan_enable]
+# Input ports other than the clock whose net reaches anything but one buffer
+# (or one delay cell that hold repair put there).
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [$bterm getName] == "clk" || [$bterm getSigType] != "SIGNAL" } { continue }
+    set net [$bterm getNet]
+    if { $net == "NULL" } { continue }
+    set loads [$net getITerms]
+    if { $loads == {} } { continue }
+    if { [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } { continue }
+    lappend found $bterm
+  }
+  return $found
+}
 
-# Extraction drops the router's patches from the database in memory, so a
-# database that the ECO leaves alone is the routed one, copied.
+# Leaf clock nets with a register or macro clock pin slower than the limit.
+# Sign-off's clock slew limit is 60 ps at the typical corner; the slow
+# corner's slew runs about a quarter higher, so 70 ps is judged here.
+set clock_slew_limit 70.0
+proc slow_clock_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } { continue }
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if { $term == $driver } { continue }
+      set inst [$term getInst]
+      if { ![string match SDF* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock] } { continue }
+      set slew [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if { $worst > $::clock_slew_limit } { lappend found $net }
+  }
+  return $found
+}
+
+set misses [routed_misses before]
 if { $misses == 0 } {
-  puts "ECO $level: routed timing met at every corner, no change"
+  puts "ECO $level: routed timing and design rules met, no change"
   file copy -force $out/route.odb $out/eco.odb
   stage_time eco $stage_start
   exit
 }
-# ECO_REPAIR=0 keeps the routed database as it is, misses and all: on the
-# quadrant the router stopped at the end of the ECO's routing with a
-# segmentation fault ("checkConnectivity break, net scan_in[3]").
-if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 } {
-  puts "ECO $level: routed timing misses at $misses corners; repair skipped (ECO_REPAIR=0)"
+# ECO_REPAIR=0 keeps the routed database as it is, misses and all.
+set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "swap"}]
+if { $eco_mode == 0 } {
+  puts "ECO $level: $misses misses at the routed database; repair skipped (ECO_REPAIR=0)"
   file copy -force $out/route.odb $out/eco.odb
+  stage_time eco $stage_start
+  exit
+}
+
+# ECO_REPAIR=swap (the default): setup is repaired by Vt swaps alone. An LVT cell and its
+# SLVT twin share their outline and pins, so the routed wires stand as they
+# are and nothing is rerouted. The swap is checked below: any other change
+# ends the stage.
+if { $eco_mode == "swap" } {
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  # repair_timing -sequence vt_swap ended in a segmentation fault here, so
+  # the swap is made directly: every LVT cell on the data path to an
+  # endpoint under 2 ps at the slow corner takes its SLVT twin, in rounds.
+  set db [ord::get_db]
+  for { set round 0 } { $round < 6 } { incr round } {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 -slack_max 2.0]
+    if { $ends == {} } { break }
+    set changed 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if { $term == "NULL" || $term == "" } { continue }
+        if { [[$term getNet] getSigType] == "CLOCK" } { continue }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
+        set twin [$db findMaster [string range $master 0 end-1]SL]
+        if { $twin == "NULL" } { continue }
+        $inst swapMaster $twin
+        incr changed
+      }
+    }
+    puts [format "ECO %s: swap round %d, %d endpoints under 2 ps, %d cells to SLVT, setup WNS %.1f ps at SS" \
+      $level $round [llength $ends] $changed [sta::worst_slack -max -corner ss]]
+    if { $changed == 0 } { break }
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before_cells $name] } { error "ECO swap added $name" }
+    lassign [dict get $before_cells $name] master location orient
+    if { $location != [$inst getLocation] || $orient != [$inst getOrient] } { error "ECO swap moved $name" }
+    set new_master [[$inst getMaster] getName]
+    if { $new_master == $master } { continue }
+    regsub {_ASAP7_75t_S?L$} $master {} base
+    regsub {_ASAP7_75t_S?L$} $new_master {} new_base
+    if { $base != $new_base } { error "ECO swap resized $name from $master to $new_master" }
+    incr swapped
+  }
+  if { [llength [$block getInsts]] != [dict size $before_cells] } { error "ECO swap removed cells" }
+  puts "ECO $level: $swapped cells swapped between LVT and SLVT, no rerouting"
+  write_db $out/eco.odb
+  routed_misses after
+  report_cell_counts eco
   stage_time eco $stage_start
   exit
 }
 
 # REPAIR ON THE ROUTED DATABASE
-# Fill comes out so that repair finds room, and goes back before the router
-# runs, so that it sees the decaps' metal.
 set fill_masters {}
 # Each Vt needs its own fill, since the implant layers must not break.
 foreach vt {L SL} {
@@ -55,8 +171,8 @@ foreach vt {L SL} {
     lappend fill_masters ${name}_ASAP7_75t_$vt
   }
 }
-# A net is rerouted when its pins changed, or when one of its cells moved or
-# was resized: the router keeps the old wires of every other net.
+# A net is rerouted when its pins changed (ports too), or when one of its
+# cells moved or was resized: the router keeps the wires of every other net.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -66,17 +182,104 @@ proc net_signatures {} {
       set inst [$term getInst]
       lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
     }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
 
 remove_fillers
 set before [net_signatures]
+set before_masters [cell_masters]
 global_route -start_incremental
+
+# Port buffers, beside each input port that reaches logic unbuffered.
+set port_buffers 0
+foreach bterm [unbuffered_inputs] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name eco_port_[incr port_buffers]
+}
+puts "ECO $level: $port_buffers port buffers"
+
+# Slow clock leaves: the sinks more than 15 um from the leaf buffer move to
+# a BUFx8 beside them, fed from the leaf buffer's own input, so that they
+# keep the same number of stages.
+set clock_splits 0
+unset_case_analysis [get_ports scan_enable]
+foreach net [slow_clock_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    if { [$term getIoType] != "INPUT" } { continue }
+    lassign [[$term getInst] getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu } { lappend far [list $term $x $y] }
+  }
+  if { $far == {} } {
+    # All sinks near: a larger leaf buffer.
+    set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    if { [[$driver getMaster] getName] != "BUFx16f_ASAP7_75t_L" } {
+      $driver swapMaster $larger
+      puts "ECO $level: leaf buffer [$driver getName] sized up"
+    }
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set name eco_clkbuf_[incr clock_splits]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach entry $far {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $split_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "ECO $level: $name takes [llength $far] sinks of [$net getName] more than 15 um from [$driver getName]"
+}
+set_case_analysis 0 [get_ports scan_enable]
+
+# Slew and capacitance, the scan enable's tree included.
+unset_case_analysis [get_ports scan_enable]
+repair_design
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 2 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"
 repair_hold 4
+
+# Only new and resized cells move: the others are locked around legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] != "PLACED" } { continue }
+  if { [dict exists $before_masters $name] && [dict get $before_masters $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 set touched 0
 dict for {name pins} [net_signatures] {
   if { [dict exists $before $name] && [dict get $before $name] == $pins } { continue }
@@ -94,9 +297,16 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out/eco_drc.rpt \
   -or_seed 1 -verbose 1 -droute_end_iter $end_iter
+set violations 0
+if { [file exists $out/eco_drc.rpt] } {
+  set report [open $out/eco_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+puts "ROUTE $level: $violations router violations after the ECO"
 write_db $out/eco.odb
 
-unset_case_analysis [get_ports scan_enable]
-extracted_slacks after
+extract_apart $out/eco.odb after
+routed_misses after
 report_cell_counts eco
 stage_time eco $stage_start

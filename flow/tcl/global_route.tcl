@@ -14,6 +14,22 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$top_layer 0.10
 
+# The tree builder gives its root nets a double-spacing rule. Over a
+# partition the top has M7 alone, where every third track is held back, and
+# no double-spaced wire fits between the held tracks: a trunk across the
+# central partition then took M5, where it has no capacity (218 overflows on
+# one net in R05). The top's clock nets route with the default rule.
+if { $level == "ccu_top" } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "ROUTE $level: non-default rule taken off $cleared nets"
+}
+
 # A few overflows are left to the detailed router; the count is reported
 # below and judged before detailed routing starts.
 pin_access
@@ -31,14 +47,14 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 8
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_timing.rpt
 global_connect
 check_placement -verbose
 stage_time repair_timing $stage_start
