@@ -17,6 +17,55 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# GUIDES OVER PARTITIONS
+# Over a partition the top has M7 alone, but the global router left a tree
+# net's crossing of the central partition on M5 (218 overflows, R05), and
+# the detailed router, held to that guide, kept about 250 violations after
+# 17 iterations. Every guide of the top on M2 to M6 that lies over a
+# partition gets copies on each layer above it up to M7, so that the router
+# may climb.
+if { $level == "ccu_top" } {
+  set tech [ord::get_db_tech]
+  set partition_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend partition_boxes [list [expr {[$box xMin] + 1000}] [expr {[$box yMin] + 1000}] \
+        [expr {[$box xMax] - 1000}] [expr {[$box yMax] - 1000}]]
+    }
+  }
+  set lifted_nets 0
+  set lifted_guides 0
+  foreach net [$block getNets] {
+    set over {}
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set routing_level [$layer getRoutingLevel]
+      if { $routing_level < 2 || $routing_level > 6 } { continue }
+      set rect [$guide getBox]
+      foreach box $partition_boxes {
+        lassign $box x0 y0 x1 y1
+        if { [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1 } {
+          lappend over [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $routing_level]
+          break
+        }
+      }
+    }
+    foreach item $over {
+      lassign $item x0 y0 x1 y1 routing_level
+      for { set upper [expr {$routing_level + 1}] } { $upper <= 7 } { incr upper } {
+        set upper_layer [$tech findRoutingLayer $upper]
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $upper_layer $upper_layer $rect 0
+        incr lifted_guides
+      }
+    }
+    if { $over != {} } { incr lifted_nets }
+  }
+  puts "ROUTE $level: $lifted_guides guides added up to M7 on $lifted_nets nets that cross a partition"
+}
+
 # DETAILED ROUTING
 # DROUTE_END_ITER bounds the search (64, the router's own default, unless
 # set): a bounded run still reaches GDS, with its violations counted below.
