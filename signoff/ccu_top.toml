@@ -100,6 +100,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the partitions' chains pass through the top's port buffers, and the top's own 4 chains are stitched after floorplan"
 
+# STRUCTURE
+# Bit 43 of a configuration packet belongs to no packet's fields
+# (interface, section Packets), so the decoder never reads it.
+[[allow]]
+what = "unread_input"
+names = ["cfg_packet[43]"]
+reason = "no packet names bit 43 of cfg_packet, so the decoder never reads it"
+
+# CROSSINGS
+# The central partition ties fill_req_id[1] low (two L1 banks of up to four;
+# interface, section Ports), so its view gives the pin no arc from the
+# clock and the top's fill-request link register sees a pin with no timing.
+[[crossing]]
+scheme = "static"
+from = ["u_central.fill_req_id[1]"]
+to = ["u_fill_request_link.out_data"]
+reason = "a constant: the central partition ties fill_req_id[1] low, since two L1 banks need one bit of the two-bit bank number"
+
 # POWER
 [power]
 workload = "test=workload"

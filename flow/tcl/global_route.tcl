@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 load_design $out/cts.odb
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+# Congestion reports of an earlier run would be counted below.
+foreach report {grt_congestion grt_congestion_repair grt_congestion_timing} {
+  file delete -force $out/$report.rpt
+}
 
 # ROUTING RESOURCES
 # M2 and M3 lose most to the cells' pins and the rails' vias. With 0.45,
@@ -62,11 +66,19 @@ stage_time repair_timing $stage_start
 # REPORTS
 estimate_parasitics -global_routing
 report_cell_counts grt
+# The incremental routes report only the congestion that they add, so the
+# first route's report counts too (R05 printed 0 here over 220 overflows).
 set overflow 0
-if { [file exists $out/grt_congestion_timing.rpt] } {
-  set overflow [llength [regexp -all -inline {violation type} [read [open $out/grt_congestion_timing.rpt]]]]
+foreach report {grt_congestion grt_congestion_repair grt_congestion_timing} {
+  if { [file exists $out/$report.rpt] } {
+    set file [open $out/$report.rpt]
+    set count [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+    puts "ROUTE $level: $count congested tiles in $report.rpt"
+    incr overflow $count
+  }
 }
-puts "ROUTE $level: $overflow congested tiles after repair"
+puts "ROUTE $level: $overflow congested tiles after repair, over the three reports"
 foreach view_corner $corners {
   puts [format "TIMING %s grt %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $level $view_corner \
     [sta::worst_slack -max -corner $view_corner] [sta::total_negative_slack -max -corner $view_corner] \
