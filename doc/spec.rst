@@ -1272,7 +1272,11 @@ Each partition builds its own tree, with the SRAM clock pins on the register
 tree. A quadrant's clock pin is at the centre of its link window, and the
 central partition's is on its west edge. The top's tree runs from the west
 pin to its own flops and to the five partition clock pins, balanced with the
-partitions' insertion delays. Flat timing across the hierarchy is checked by
+partitions' insertion delays. Each partition clock pin, and each group of
+top flops that lies more than 40 µm from the tree (the port-strip kits and
+the east side), is fed over a buffered path of its own from the clock pin
+along the channels, with delay buffers at the pin that match its arrival to
+the top's flops at SS. Flat timing across the hierarchy is checked by
 a script of our own, because the hierarchical sign-off times the top with the
 partitions' Liberty views and leaves their inner paths out.
 
@@ -1329,10 +1333,6 @@ level's cell area.
        AO22x1, TIELOx1
      - 1.006
      - 18.5
-   * - top port strip
-     - the top kit without the flop
-     - 0.641
-     - 19.0
 
 The reach is 20 µm less half the span of the kit's cell centres in one row.
 The partitions use x1 gates because revision B's change 1 lands on a
@@ -1345,13 +1345,13 @@ critical path in the central partition.
   the central partition at most 11 x 6 = 66 kits (80.8 µm², 3.0% of
   2,730 µm²).
 - Top: the 4% bound is tight here, so kits follow the shape of the placeable
-  area. Each port strip has a line of 10 port-strip kits (five per quadrant,
-  33.4 µm apart, at most 17.9 µm from every cell of a kit). The port strips
-  carry no clock, so their kits have no flop. Each horizontal channel has a
-  line of 10 top kits (34.4 µm apart) and each side strip a grid of 2 x 5, so
-  no channel or side cell is more than 19.5 µm from every cell of a kit. That
-  is 20 x 0.641 + 40 x 1.006 = 53.1 µm², 3.8% of the top's 1,400 µm². Both
-  margins are thin, so the top's figures from the spare-cell script decide.
+  area. Each port strip has a line of 10 kits (five per quadrant, 33.4 µm
+  apart), each horizontal channel a line of 10 (34.4 µm apart) and each side
+  strip a grid of 2 x 5. Every kit has its flop, so revision B can take a
+  new register anywhere; a port-strip kit's flop is chained behind the
+  strip's previous kit and clocked over a buffered path of its own (see
+  Clock tree). The routed top has 60 kits, 60.5 µm², 2.97% of its cell
+  area, from the spare-cell script.
 
 Kits are placed at fixed, site-aligned points before the standard cells, so
 legalization does not move them. Because ASAP7 cell pins are on M1 and

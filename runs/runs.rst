@@ -102,6 +102,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - not run
      - 1,976
      - n/a
+   * - R05
+     - 950b86c (ECO to sign-off)
+     - ccu_quadrant
+     - GDS, whole sign-off run (OPEN)
+     - +5.4
+     - 0.0
+     - -5.6 (3 endpoints)
+     - 0
+     - 0
+     - 7,239
+     - 52.6%
+   * - R05
+     - 950b86c, de6607d, 306970b
+     - ccu_top
+     - GDS, whole sign-off run (OPEN)
+     - +31.0
+     - 0.0
+     - -26.3 (11 endpoints; -32.8 at SS)
+     - 220 (one tree net)
+     - 0 (router); 4,862 deck markers in the grid's vias (sampled)
+     - 2,040
+     - n/a
 
 Records:
 
@@ -115,3 +137,7 @@ Records:
   HB delay cells for hold, the top's partition clocks matched to its
   registers), routing, the routed ECO, and the partitions' whole sign-off
   runs, with the layout pictures.
+- ``r05_top_routed.rst``: the routed ECO by Vt swaps on the quadrant, the
+  top's clock (far registers on their own paths, matching by a measured
+  stage delay), the top's global and detailed routing, and its whole
+  sign-off run, with the layout picture.

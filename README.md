@@ -9,43 +9,50 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed quadrant partition](runs/images/ccu_quadrant_final.png)
+![Routed top level](runs/images/ccu_top_final.png)
 
-The routed quadrant partition (run R04 in `runs/`): the L0 tag and data macros on the south edge,
-scheduler and operand pins along the north edge, the L1 link pins in the middle of the south edge.
+The routed top level (run R05 in `runs/`): the four quadrant partitions in the corners, the
+central partition between them, the top's configuration and fill logic in the west strip, and
+the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). Both partitions are routed to
-GDS and have had a whole sign-off run, each ending SIGNOFF OPEN with the misses in
-`signoff/pending`; the top level is placed, clocked and globally routed but not yet detail-routed,
-so it has no whole run. Figures come from run R04 (`runs/r04_first_pass.rst`): the partitions'
-stages up to global routing ran at commit 66bfb80, their detailed routing with the stage script of
-commit 0cc4c87, and their ECO, extraction, GDS, views and sign-off runs at commit d888e50 (later
-changes to the shared stage scripts are guarded to the top); the top's stages ran at commit
-b1d341d.
+The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
+has had a whole sign-off run. The partitions' runs end SIGNOFF OPEN, with their misses in
+`signoff/pending`; the top's ended SIGNOFF FAIL, because its DRC markers (in the power grid's
+vias) had no pending row yet, and the row was added after the run.
+Figures come from runs R04 and R05 (`runs/r04_first_pass.rst`, `runs/r05_top_routed.rst`):
+
+- ccu_central: R04, stages up to global routing at commit 66bfb80, detailed routing with the
+  stage script of commit 0cc4c87, ECO, extraction, GDS, views and sign-off at d888e50.
+- ccu_quadrant: R04 up to detailed routing, then R05's ECO (Vt swaps), extraction, GDS, views and
+  sign-off at commit 950b86c.
+- ccu_top: R05, floorplan to global routing at commit 950b86c, detailed routing at de6607d, ECO,
+  final stage, GDS and sign-off with the scripts of commit 306970b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant -23.1 ps (18 endpoints, TNS -143.9 ps, miss); central +14.4 ps; top not routed | R04 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant -5.6 ps (3 endpoints, miss); central -8.8 ps (6 endpoints, miss); top not routed | R04 sign-off |
-| Modes | func and shift | both timed at SS, TT and FF at every routed level | R04 sign-off |
-| Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at both partitions | R04, CI |
-| DRC and antenna | clean | DRC clean at both partitions (KLayout deck and the router's rules); antenna not judged by sign-off, since the ASAP7 kit has no antenna rules (the router's own check finds 0) | R04 sign-off |
-| Vt mix | SLVT at most 35% of cells | 0.52% quadrant, 0.30% central after routing; 0.95% top after the tree | R04 |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +5.4 ps; central +14.4 ps; top +31.0 ps (TT +121.2, FF +167.0) | R05, R04, R05 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant -5.6 ps (3 endpoints, miss); central -8.8 ps (6 endpoints, miss); top -26.3 ps (11 endpoints; -32.8 ps at SS; miss) | R05, R04, R05 sign-off |
+| Flat timing across the hierarchy | same limits | setup +5.3 ps at SS; hold -32.9 ps at SS and -26.4 ps at FF in both modes (miss), with request-port paths into the quadrants at -9.1 ps at FF that the run on the partitions' views passes | R05 |
+| Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
+| Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
+| DRC and antenna | clean | partitions clean (KLayout deck and the router's rules); top 4,862 deck markers (V6 spacing and M6 width in the grid's stacks from M5 to M8) in the 303 of 1,512 windows that the deck ran on, the router's rules clean, LVS passes (miss); antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R04, R05 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 0.82%, central 0.30%, top 1.80% after routing | R05, R04, R05 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 52.6%, central 54.6% of the core (cells and macros, fill aside) | R04 sign-off |
-| Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R04 |
+| Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
-| Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6 (checked); the top's reservation is built and its supply vias checked against it | R04 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top not measured | R04 sign-off |
+| Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R05 |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top 394% (VSS) and 173% (VDD), with feed points only at the die edges (miss) | R04, R05 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um (routed); top 3.05%, but 12 tree buffers beyond 20 um, farthest 30.9 um (after the tree, miss) | R04 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss) | R04 sign-off |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 12,654 placed | R04 |
-| Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW | R04 sign-off |
-| Bench on RTL | every run passes | 13 of 13 items at each partition's run | CI, R04 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um; top 2.97%, but 55 cells beyond 20 um, among them clock-tree buffers placed after the kits, farthest 30.9 um (miss) | R05, R04, R05 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss); top port-register skew 24.9 ps; one register at 91.3 ps slew (miss) | sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, 36,799 scan flops, each on exactly one chain | R05 |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 16,581 placed | R04, R05 |
+| Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW, top 232.5 mW for the whole CCU (the partitions at their own runs' power) | sign-off |
+| Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
 
@@ -57,25 +64,37 @@ Closed:
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
-  on chains, all 44 traced by the floorplan check.
-- Both partitions through clock tree, routing, extraction and GDS, with LEF and Liberty views at
-  SS, TT and FF, each corner written in a session of its own from an SDC without
-  set_driving_cell; gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-  power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions pass at both.
+  on chains; the shift flush passes on all 44 chains of the routed netlists.
+- Every level through clock tree, routing, extraction and GDS; the partitions' LEF and Liberty
+  views at SS, TT and FF, each corner written in a session of its own from an SDC without
+  set_driving_cell. At every level design, bench, coverage, mutants, size, structure, equiv, rtl,
+  gatesim, crossings, placement, macros, grid, parasitics, corners, power, sdc and exceptions
+  pass; routing and lvs pass at every level, drc and ir at both partitions.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
   reservation, the drop split, the floorplan and scan check, the four-state reset run and the
-  scan flush.
+  scan flush. The flat timing and the clock report across the hierarchy ran on the routed top.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top: detailed routing, GDS and its whole run; the flat timing across the hierarchy and the
-  scan flush of the routed top wait on it.
-- Timing misses at both partitions: the routed ECO's reroute ended in a router segmentation
-  fault on the quadrant, so neither partition's last setup and hold misses were repaired.
+- The top's clock: its tree builder draws tree wires straight across the partitions, which the
+  global router does not cross on M7 (the cause is not found), so the router's estimate and the
+  routed clock disagree. The routed top misses hold by up to 32.8 ps (12 endpoints), and has one
+  long tree wire over the slew limit and one register over the clock slew limit. The next pass
+  builds the register tree per region, each fed over its own buffered path like the far groups.
+- The top's supply: the M8 and M9 mesh is fed only at its pins on the die's east and west edges
+  and its M8 straps stop at the partitions, so the top's static drop is far over its 1% share.
+  Feed points over the die and M8 straps over the partitions are needed.
+- The top's `u_fill_request_link` registers the central partition's constant `fill_req_id[1]`,
+  which leaves one register input untimed.
+- The top's DRC: 4,862 markers of V6 spacing and M6 width in the power grid's via stacks from
+  M5 to M8, which need a wider cut pitch in the grid script.
+- Hold misses at both partitions: the routed ECO repairs setup only, by Vt swaps. Its rerouting
+  path, needed for hold cells and port buffers, stops in the router (DRT-1231), and a reroute of
+  a partition costs about a whole detailed route.
 - Scan-enable slew and port buffers on some scan_in ports at both partitions; clock slew and
   port-register skew at the central partition.
-- Spare kits at the top: the tree's buffers, placed after the kits, leave 12 cells beyond 20 um
-  of a kit.
+- Spare kits at the top: 55 cells lie beyond 20 um of a kit, among them clock-tree buffers
+  placed after the kits.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
