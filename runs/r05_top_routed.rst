@@ -4,10 +4,10 @@ R05: the top's clock, the top routed, the swap ECO
 
 This run takes the top level from its floorplan to GDS on the partitions'
 routed views, and repairs the quadrant's last setup miss on its routed
-database. Commits: the flow changes are in commit 950b86c; the top's
-stages from floorplan to GDS and the quadrant's ECO, extraction, GDS, views
-and sign-off run ran with the scripts of that commit (the records below name
-any stage that ran later). The central partition is as in R04: its ECO found
+database. Commits: the top's stages from floorplan to global routing and
+the quadrant's ECO, extraction, GDS, views and sign-off run ran with the
+scripts of commit 950b86c, the top's detailed routing and ECO with those of
+de6607d, and its final stage, GDS and sign-off run with those of 306970b. The central partition is as in R04: its ECO found
 no setup miss to swap, so its routed database, GDS, views and sign-off run
 stand. Timing figures are at SS (setup) and FF (hold) in func mode, on
 placement or global-route estimates where the stage says so, and sign-off's
@@ -69,12 +69,12 @@ a global route of its database (SS, ps)::
    behind a far buffer      762 to 953 (76: port strips, east side, channels)
 
 The 76 late registers are those more than 40 um from their tree buffer
-(mostly spare-kit flops in the port strips and on the east side, reached
-only across a partition), which R04 had given a BUFx8 of their own beside
-them, one stage and a long wire later than the rest. The port-budget
+(spare-kit flops in the port strips and on the east side, reached only
+across a partition, among them), which R04 had given a BUFx8 of their own
+beside them, one stage and a long wire later than the rest. The port-budget
 reference register that the SDC picks (the one nearest the mean arrival at
-SS) was one of them, 160 ps late at FF, so every q*_opnd_data output showed
-a hold miss of about 160 ps at FF.
+SS) was one of them, 160 ps late at FF, so the q*_opnd_data outputs showed
+hold misses of about 160 ps at FF.
 
 The clock step now takes those registers off the tree. Those behind a clock
 gate keep a buffer beside them on the gate's clock; the 76 on the ungated
@@ -109,10 +109,6 @@ route it found 47 and added 57, against 689 and 1,866 in R04::
    TIMING ccu_top cts ff setup WNS 164.0 ps, hold WNS 7.1 ps
    TIMING ccu_top grt ss setup WNS 7.0 ps, TNS 0.0 ps, hold WNS 8.1 ps
    TIMING ccu_top grt ff setup WNS 152.7 ps, TNS 0.0 ps, hold WNS 8.0 ps
-
-The skew between a far group and its neighbours on the tree is matched at
-SS only; at FF the far paths, more wire than cell, run relatively later,
-which is where the remaining hold cells go.
 
 Global routing of the top
 =========================
@@ -171,9 +167,10 @@ puts it against the die edge::
         srcs: net:fill_rsp_data[7] net:VSS
         bbox = (0.0000, 160.8960) - (0.0280, 160.9080) on Layer M4
 
-Moving that strap in by 0.96 um (five times 0.192 um, so that its stacks
-stay on free M7 tracks) is the fix; it was tried in a second pass and is
-described below, but that pass did not reach detailed routing.
+The final stage now takes those stacks out (below). Moving the strap in by
+0.96 um at the grid step (five times 0.192 um, so that its stacks stay on
+free M7 tracks) is the lasting fix; it was part of the second pass
+described below, which did not reach detailed routing.
 
 The crossing net (net7186) is routed on M7 over the central partition, and
 the M7 reservation check passes on the routed top (759 M7 shapes, none
@@ -225,7 +222,8 @@ and on the router's estimate one of them took 315 ps::
    746.3 ^ clkbuf_4_2_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
   1060.9 ^ wire7208/Y (BUFx16f_ASAP7_75t_SL)        (around a partition)
 
-Hold repair found 1,870 endpoints (worst -181.4 ps, TNS -53.7 ns) and setup
+Hold repair found 1,870 endpoints (worst -181.4 ps and TNS -53.7 ns against
+its 20 ps margin) and setup
 fell to -41.3 ps after repair, so the pass was stopped and its three
 changes taken out of the flow again; the patch is kept outside the
 repository for the next pass. The cause is the same as above: the top's
@@ -313,9 +311,10 @@ At FF the endpoints split as follows (worst slack, ps)::
    PATH func FF hold crossing -9.1 q0_req_offset[346] -> u_quadrant_0/u_input.load_line[236]$_DFF_P_/D
 
 Inside the partitions, hold is 2.5 to 2.7 ps better flat than alone. The
-request ports' paths into quadrants 0 and 2 miss by up to 9.1 ps flat,
-where the top's run on the partitions' views passes them: the views are
-about 10 ps optimistic on those input pins at FF.
+request ports' paths into quadrants 0, 1 and 2 miss by up to 9.1 ps flat
+(quadrant 3 passes), where the top's run on the partitions' views passes
+them: at FF the views are optimistic by at least that much on those
+input paths.
 
 The clock report across the hierarchy (``scripts/run_clock_report.sh
 flat``, SS, arrival at register clock pins in ps)::
