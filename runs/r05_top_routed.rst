@@ -128,7 +128,8 @@ only, the clock nets on M2 to M7, and the M7 reservation's obstructions
 removed (M7 derated by 0.43 in their place). A fourth, with the partitions' M6
 obstruction taken off their masters and put back as an M6 obstruction of
 the top over each partition, gave 221. The global router does not put a
-wire on M7 over a partition here, for a cause not found; its M7 demand was
+wire on M7 over a partition here, for a cause found only later (see Why the
+global router will not cross a partition); its M7 demand was
 33 to 586 of about 521,000 units in every run. The stage now lets the
 incremental routes end with congestion (``-allow_congestion``) and leaves
 that net to the detailed router.
@@ -230,9 +231,28 @@ repository for the next pass. The cause is the same as above: the top's
 tree builder draws wires straight across the partitions, which the global
 router will not cross, so its estimate and the routed clock disagree by
 tens to hundreds of ps depending on whether it detours or overflows. The
-next pass builds the top's register tree per region (west strip, each
-channel), each fed by its own buffered path from the port as the far groups
-are, with clock gates whose registers span regions cloned per region.
+next section gives the router's reason and the change that lets it cross.
+
+Why the global router will not cross a partition
+--------------------------------------------------
+
+After this run, one more experiment on the second pass's clock-step
+database found the cause. The global router counts an instance whose master
+is a block as blocked on every routing layer, M7 included: with the two
+partition masters typed CORE for the experiment, the router read their M1
+to M6 obstructions as it does a standard cell's, and M7 over the partitions
+came free::
+
+   M7              521834            33            0.01%      (masters typed BLOCK, the flow)
+   M7             2177594         11396            0.52%      (masters typed CORE)
+   Total overflow 114, none of it on the crossing nets      (masters typed CORE)
+
+Adding M2 to M6 obstructions over the whole outline of each partition on
+top of that blocked the partitions' edge pins (547 overflows), and the same
+obstructions kept 2 um inside the outline changed nothing, so the
+partitions' own obstructions serve. The next pass types the partition
+masters CORE for the top's first global route and back to BLOCK after it;
+that has not been run through routing yet.
 
 Final stage and sign-off of the top
 ===================================

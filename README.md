@@ -76,11 +76,12 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's clock: its tree builder draws tree wires straight across the partitions, which the
-  global router does not cross on M7 (the cause is not found), so the router's estimate and the
-  routed clock disagree. The routed top misses hold by up to 32.8 ps (12 endpoints), and has one
-  long tree wire over the slew limit and one register over the clock slew limit. The next pass
-  builds the register tree per region, each fed over its own buffered path like the far groups.
+- The top's clock: its tree builder draws tree wires straight across the partitions, and the
+  global router, which counts a block instance as blocked on every layer, routes them around or
+  overflows, so its estimate and the routed clock disagree. The routed top misses hold by up to
+  32.8 ps (12 endpoints), and has one long tree wire over the slew limit and one register over
+  the clock slew limit. Typing the partition masters as standard cells for the global route
+  frees M7 over them (an experiment after R05); the next pass uses that.
 - The top's supply: the M8 and M9 mesh is fed only at its pins on the die's east and west edges
   and its M8 straps stop at the partitions, so the top's static drop is far over its 1% share.
   Feed points over the die and M8 straps over the partitions are needed.
@@ -142,10 +143,14 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 | `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
 | `bash scripts/run_flat_timing.sh` | flat timing of the top across the partitions' netlists and SPEFs in sta, both modes, SS setup and FF hold |
 | `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits, channels, the M7 reservation and the drop split |
+| `bash scripts/run_clock_report.sh LEVEL` | clock arrival, spread and skew at the registers, port registers and SRAMs of a level, or across the hierarchy with `flat` |
 
 Each flow stage runs in a fresh OpenROAD session and leaves a database; a stage runs again when
 the content of its inputs changes, not their dates. Detailed routing is pinned to 8 threads
 (`ROUTE_THREADS`), so that its results repeat.
+The routed ECO (`ECO_REPAIR`) repairs setup by swapping LVT cells for their SLVT twins, with no
+rerouting (`swap`, the default); `1` also adds cells and reroutes, and `0` keeps the routed
+database.
 
 Results go to `build/`, which is not committed.
 
