@@ -290,8 +290,12 @@ Sign-off's whole run on the result (``build/signoff/ccu_top``, recorded in
    SIGNOFF FAIL ccu_top (not signed off): 22 passed; failed: drc; open: ir, slack, clocks, electrical, constrained, levels
 
 The verdict is FAIL, not OPEN, because the DRC markers had no row in
-``signoff/pending`` when the run started; the row was added after it, and
-the run was not repeated (a whole run of the top takes 53 minutes). All the markers
+``signoff/pending`` when the run started. The row was added and the whole
+run repeated on the same database (53 minutes), with the same figures::
+
+   SIGNOFF OPEN ccu_top (not signed off): 22 passed; open: ir, drc, slack, clocks, electrical, constrained, levels
+
+All the markers
 lie in the via arrays of the grid's stacks from M5 to M8 at the M8 straps
 (V6 cuts 45 nm apart at the least, M6 pads over 640 nm tall), which the
 grid script must space with a wider ``-cut_pitch``; no signal shape is

@@ -18,9 +18,9 @@ the port buffers in the strips along the north and south edges.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
-has had a whole sign-off run. The partitions' runs end SIGNOFF OPEN, with their misses in
-`signoff/pending`; the top's ended SIGNOFF FAIL, because its DRC markers (in the power grid's
-vias) had no pending row yet, and the row was added after the run.
+has had a whole sign-off run, each ending SIGNOFF OPEN with its misses in `signoff/pending` (the
+top's first run ended SIGNOFF FAIL, since its DRC markers in the power grid's vias had no pending
+row yet; the row was added and the whole run repeated).
 Figures come from runs R04 and R05 (`runs/r04_first_pass.rst`, `runs/r05_top_routed.rst`):
 
 - ccu_central: R04, stages up to global routing at commit 66bfb80, detailed routing with the
