@@ -1125,6 +1125,18 @@ sign-off run, macro allowance included. That default is confirmed at the first
 top-level sign-off run. Strap widths and pitches are set in the grid scripts
 and held to these budgets by the drop check.
 
+The top's mesh is fed from the chip's bump array above the CCU. We assume
+16 um pads on the M9 straps, with VDD and VSS taking turns on the strap
+pairs, so that each rail has a bump every 43.008 um across and 54 um up
+(70 VDD and 63 VSS bumps over the die). The chip team must provide at least
+that density. Sign-off takes these bumps as its feed points.
+
+The M7 reservation limits every supply stack through M7 to a single column
+of cuts on a free track, three cuts deep at a partition pin. Sign-off feeds
+each partition's current into the middle of each of its M6 supply pins, so
+the top's M9 pairs are placed to pass within 2 um of the middle of every
+partition.
+
 Timing plan
 ===========
 

@@ -424,6 +424,34 @@ proc delay_ahead { loads x y } {
   return [$buffer findITerm A]
 }
 
+# CLOCK GATES
+# The tree builder balances the branches behind the top's 26 clock gates
+# coarsely against the rest: on the routed top of R05 the gated link and
+# fill-port registers were clocked 110 to 180 ps before the ungated ones,
+# which set both the setup miss (an input port's budget counts from a
+# register near the mean) and the hold misses. Each gate whose registers sit
+# more than 10 ps early gets delay buffers ahead of its clock pin, counted
+# from the measured stage delay, in up to three rounds.
+proc gated_registers { gate } {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" } { continue }
+    foreach term [$net getITerms] {
+      if { [$term getIoType] != "INPUT" } { continue }
+      set master [[[$term getInst] getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend pending [[[$term getInst] findITerm Y] getNet]
+      } elseif { [string match SDF* $master] } {
+        lappend registers $term
+      }
+    }
+  }
+  return $registers
+}
+
 if { $partition_clocks != {} } {
   set die [$block getDieArea]
   set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -570,6 +598,55 @@ if { $partition_clocks != {} } {
   set registers [register_arrival]
   puts [format "CTS %s: %d delay buffers ahead of the register tree (%.1f ps a stage), registers at %.1f ps" \
     $level $added $stage_delay $registers]
+
+  # Clock gates early against the ungated registers get their delay here,
+  # before the partitions and far groups are matched to the registers.
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } { lappend gates $inst }
+  }
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    estimate_parasitics -placement
+    set gated_sum 0.0
+    set gated_count 0
+    set gate_means {}
+    foreach gate $gates {
+      set terms [gated_registers $gate]
+      set sum 0.0
+      foreach term $terms { set sum [expr {$sum + [pin_arrival $term]}] }
+      lappend gate_means [expr {$terms == {} ? {} : $sum / [llength $terms]}]
+      set gated_sum [expr {$gated_sum + $sum}]
+      incr gated_count [llength $terms]
+    }
+    set all [register_arrival]
+    set all_count 0
+    foreach inst [$block getInsts] {
+      if { [string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $far_nets [[$inst findITerm CLK] getNet]] < 0 } { incr all_count }
+    }
+    set ungated [expr {($all * $all_count - $gated_sum) / ($all_count - $gated_count)}]
+    set padded 0
+    foreach gate $gates mean $gate_means {
+      if { $mean == {} } { continue }
+      if { $pass == 0 } {
+        puts [format "CTS %s: gate %s registers at %.1f ps, ungated registers at %.1f ps" $level [$gate getName] $mean $ungated]
+      }
+      set gap [expr {$ungated - $mean}]
+      if { $gap > 10.0 } {
+        set count [expr {max(1, int(round($gap / $stage_delay)))}]
+        set head [$gate findITerm CLK]
+        for { set i 0 } { $i < $count } { incr i } {
+          set head [delay_before $head]
+        }
+        incr padded $count
+      }
+    }
+    puts [format "CTS %s: gates round %d, %d gated and %d ungated registers (%.1f ps), %d delay buffers ahead of gates" \
+      $level $pass $gated_count [expr {$all_count - $gated_count}] $ungated $padded]
+    if { $padded == 0 } { break }
+    detailed_placement
+  }
+  set registers [register_arrival]
+  puts [format "CTS %s: registers at %.1f ps after the gates" $level $registers]
 
   # Partitions and far groups: the count from the stage delay, then one
   # more stage where a side still falls short by more than 10 ps.

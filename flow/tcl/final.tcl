@@ -5,34 +5,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# WEST EDGE OF THE TOP
-# The top's first M5 strap pair stands 0.02 to 0.33 um from the west edge,
-# and the M4 pads of the stacks from the rails up to it short or crowd the
-# west-edge port pins on M4 (R05: 86 shorts and 93 end-of-line keep-outs).
-# Those stacks (M3 and the vias from M2 to M5) are taken out; the rails
-# are fed by the next strap, 5.376 um on, and the strap itself stays joined
-# to M6 and M8.
-if { $level == "ccu_top" } {
-  set edge_limit [expr {round(1.0 * $dbu)}]
-  set removed 0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box xMax] >= $edge_limit } { continue }
-        if { [$box isVia] } {
-          set via [$box getBlockVia]
-          if { $via == "NULL" || ![regexp {^VIA(23|34|45)_} [$via getName]] } { continue }
-        } elseif { [[$box getTechLayer] getName] != "M3" } {
-          continue
-        }
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-  puts "FINAL $level: $removed supply shapes of the rail stacks within 1 um of the west edge removed"
-}
-
 # HAND-OFF FILES
 # Written ahead of extraction, which drops the router's patches.
 global_connect

@@ -37,7 +37,24 @@ if { $level == "ccu_top" } {
 # A few overflows are left to the detailed router; the count is reported
 # below and judged before detailed routing starts.
 pin_access
+
+# The global router counts a block instance as blocked on every layer, M7
+# included, so the top's nets that cross a partition detoured or overflowed
+# and its clock estimate missed the routed clock by 41 ps of hold (R05). The
+# partitions' masters are typed as core cells for the first route alone:
+# their M1 to M6 obstructions still hold, and M7 over them becomes free.
+set partition_masters {}
+if { $level == "ccu_top" } {
+  foreach name $blocks {
+    set master [[ord::get_db] findMaster $name]
+    $master setType CORE
+    lappend partition_masters $master
+  }
+}
 global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+foreach master $partition_masters {
+  $master setType BLOCK
+}
 stage_time global_route $stage_start
 
 # REPAIR ON ROUTED PARASITICS
@@ -55,7 +72,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/grt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold 8
+# The top's clock crosses the partitions on M7, where the router's estimate
+# and the routed wire still differ, so its hold is repaired with more margin.
+repair_hold [expr {$level == "ccu_top" ? 15 : 8}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_timing.rpt
