@@ -1126,16 +1126,22 @@ top-level sign-off run. Strap widths and pitches are set in the grid scripts
 and held to these budgets by the drop check.
 
 The top's mesh is fed from the chip's bump array above the CCU. We assume
-16 um pads on the M9 straps, with VDD and VSS taking turns on the strap
-pairs, so that each rail has a bump every 43.008 um across and 54 um up
-(70 VDD and 63 VSS bumps over the die). The chip team must provide at least
-that density. Sign-off takes these bumps as its feed points.
+12 um pads on the M9 straps in rows 56 um apart, one bump over each strap
+pair in a row, VDD and VSS in a checkerboard (67 VDD and 66 VSS bumps over
+the die, the first and last rows over the port strips). The chip team must
+provide at least that density. Sign-off takes these bumps as its feed
+points.
 
-The M7 reservation limits every supply stack through M7 to a single column
-of cuts on a free track, three cuts deep at a partition pin. Sign-off feeds
-each partition's current into the middle of each of its M6 supply pins, so
-the top's M9 pairs are placed to pass within 2 um of the middle of every
-partition.
+The top's grid has M5 and M6 straps over its own rows, M8 straps in two
+sets placed in the gaps between the M6 strap pairs (one set also runs along
+each port strip), M9 straps over the whole die, and M8 straps over the
+partitions between their M6 pin pairs. The M7 reservation limits every
+supply stack through M7 to cuts on free tracks: a stack from M5 to M8 is a
+single column of six cuts, and a stack from a partition's M6 pin to M9
+splits its V6 and V7 cuts into eight single vias on every third track.
+Sign-off feeds each partition's current into the middle of each of its M6
+supply pins, so the top's M9 pairs pass within 2.1 um of the middle of
+every partition.
 
 Timing plan
 ===========

@@ -3,19 +3,21 @@
 
 # M9 STRAPS
 # As flow/tcl/pdn_top.tcl draws them, VSS first in each pair.
-M9_OFFSET = 13.52
+M9_OFFSET = 13.424
 M9_PITCH = 21.504
 M9_PAIR_STEP = 1.728
 DIE_WIDTH = 416.016
 
 # BUMP ARRAY
-# VDD and VSS bumps take turns on the strap pairs, so each rail has a bump
-# every 43.008 um across and 54 um up. A 16 um pad meets its strap along
-# 16 um, which five points on the strap's centre line stand for.
-ROW_FIRST = 20.0
-ROW_PITCH = 54.0
+# One bump over each strap pair in each row, VDD and VSS in a checkerboard,
+# so each rail has a bump every 43.008 um across and 112 um up in a column,
+# and both rails reach every strap pair. The first and last rows lie over
+# the port strips. A 12 um pad meets its strap along 12 um, which five
+# points on the strap's centre line stand for.
+ROW_FIRST = 10.0
+ROW_PITCH = 56.0
 ROW_COUNT = 7
-PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
+PAD_POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
 def strap_pairs():
@@ -28,13 +30,15 @@ def strap_pairs():
 
 def bumps(net):
     for index, vss_x, vdd_x in strap_pairs():
-        if net == "VDD" and index % 2 == 0:
-            x = vdd_x
-        elif net == "VSS" and index % 2 == 1:
-            x = vss_x
-        else:
-            continue
         for row in range(ROW_COUNT):
+            if (index + row) % 2 == 0:
+                if net != "VDD":
+                    continue
+                x = vdd_x
+            else:
+                if net != "VSS":
+                    continue
+                x = vss_x
             y = ROW_FIRST + row * ROW_PITCH
             yield ", ".join('["M9", %.3f, %.3f]' % (x, y + step) for step in PAD_POINTS)
 

@@ -39,16 +39,29 @@ if { $level == "ccu_top" } {
 pin_access
 
 # The global router counts a block instance as blocked on every layer, M7
-# included, so the top's nets that cross a partition detoured or overflowed
-# and its clock estimate missed the routed clock by 41 ps of hold (R05). The
-# partitions' masters are typed as core cells for the first route alone:
-# their M1 to M6 obstructions still hold, and M7 over them becomes free.
+# included, so a clock net of the top that crossed the central partition
+# overflowed on M5 and its estimate missed the routed clock (R05). The
+# central partition's master is typed as a core cell for the first route
+# alone: its M1 to M6 obstructions still hold, and M7 over it becomes free.
+# As a core cell its M6 supply pins no longer block, so M2 to M6 are closed
+# inside it, 1 um in from its edges, where its signal pins sit and its
+# supply pins start. The quadrants stay blocks: typed as core cells, the
+# mirrored ones put each south-edge pin in a tile wholly inside the
+# partition, and port nets were routed into them (R06: 12 shorts).
 set partition_masters {}
 if { $level == "ccu_top" } {
-  foreach name $blocks {
-    set master [[ord::get_db] findMaster $name]
-    $master setType CORE
-    lappend partition_masters $master
+  set master [[ord::get_db] findMaster ccu_central]
+  $master setType CORE
+  lappend partition_masters $master
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getMaster] != $master } { continue }
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / $dbu + 1.0}] [expr {[$box yMin] / $dbu + 1.0}] \
+      [expr {[$box xMax] / $dbu - 1.0}] [expr {[$box yMax] / $dbu - 1.0}]]
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
   }
 }
 global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose

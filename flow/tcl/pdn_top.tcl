@@ -28,8 +28,10 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.2 -pitch 27.0 -offset 
 add_pdn_stripe -grid core -layer M8 -width 1.3 -spacing 0.3 -pitch 27.0 -offset 13.405
 
 # Each partition takes its current at the middle of its M6 pins, so an M9
-# pair passes within 2 um of the middle of every partition.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.128 -pitch 21.504 -offset 13.52
+# pair passes within 2.1 um of the middle of every partition. The pair's
+# centres stand half a track off the M7 grid, which puts the split cuts
+# below on free tracks.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.128 -pitch 21.504 -offset 13.424
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # V6 cuts must stand 45 nm apart (80 nm pitch) and an M6 pad may be at most
 # 640 nm tall, so the stacks are six cuts high.
@@ -38,8 +40,17 @@ add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch
 
 # PARTITIONS
 # Each partition's M6 supply pins join the M9 straps through stacked vias.
-# The 100 nm pitch keeps both the V6 and the V8 cuts apart (V8 cuts are
-# 40 nm wide and must stand 57 nm apart).
+# The V6 and V7 cuts are split into single vias on every third M7 track,
+# all of them free, eight under each strap: one column of three cuts, as in
+# R06, was 7.6 ohm a stack and set most of the drop at the partitions. The
+# 100 nm pitch keeps the V8 cuts apart (40 nm wide, 57 nm apart).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ccu_quadrant ccu_central}
-add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.1 0.1} \
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.1 0.1} -split_cuts {M7 0.192} \
   -fixed_vias {VIA67 VIA78 VIA89}
+
+# M8 over the partitions, 4.86 um from a partition's lower edge and every
+# 5.4 um on, which falls in the gap between two of its M6 pin pairs in
+# either orientation. With no M8 there, the current under a partition had
+# only the M9 straps.
+add_pdn_stripe -grid partitions -layer M8 -width 1.2 -spacing 4.2 -pitch 10.8 -offset 4.86
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
