@@ -59,8 +59,8 @@ which do not block a core cell's area, and the detailed router followed::
    Short  net1617 net:VDD  (89.589, 34.240) - (91.307, 34.272) on M6
    ... six port nets between the south strip and quadrants 2 and 3
 
-The global-route stage now also closes M2 to M6 inside each partition,
-1 um in from its edges (R07).
+For R07 only the central partition is typed as a core cell, with M2 to M6
+closed inside it 1 um in from its edges, and the quadrants stay blocks.
 
 Timing
 ======

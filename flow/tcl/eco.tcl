@@ -24,6 +24,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 extract_apart $out/route.odb before
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the SDC picks when it is read. Read before the SPEF, it picked one
+# on estimates without wires, 220 ps later than the top's fill-port
+# registers, and the swaps chased input-port misses that sign-off does not
+# see (R07: 815 cells).
+read_sdc [sdc_file func]
+set_propagated_clock [all_clocks]
 
 # ROUTED TIMING AND DESIGN RULES
 # Hold and slew are judged with the scan enable free, as shift mode sees them.

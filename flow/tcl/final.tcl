@@ -20,6 +20,10 @@ write_spef $out/final.spef
 foreach view_corner $corners {
   read_spef -corner $view_corner $out/final.spef
 }
+# The SDC picks the port budgets' reference register when it is read, so it
+# is read again on the extracted layout, as sign-off reads it.
+read_sdc [sdc_file func]
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_cell_counts final
