@@ -124,6 +124,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router); 4,862 deck markers in the grid's vias (sampled)
      - 2,040
      - n/a
+   * - R06
+     - 758bdb4
+     - ccu_top
+     - detailed routing (stopped)
+     - +18.1 (own extraction)
+     - 0.0
+     - -22.5 (own extraction; -24.5 at SS)
+     - 204 (south edge pins)
+     - 12 shorts (router)
+     - n/a
+     - n/a
+   * - R07
+     - a1371a9, de6607d, 3b63247
+     - ccu_top
+     - GDS, whole sign-off run
+     - +5.1
+     - 0.0
+     - -28.7 (4 endpoints; -20.5 at SS)
+     - 0
+     - 0 (router); deck clean in the 303 of 1,512 windows it ran on
+     - 2,184
+     - n/a
 
 Records:
 
@@ -141,3 +163,10 @@ Records:
   top's clock (far registers on their own paths, matching by a measured
   stage delay), the top's global and detailed routing, and its whole
   sign-off run, with the layout picture.
+- ``r06_top_grid_and_route.rst``: the top's grid rebuilt (VSS stacks, port
+  strips, via spacing), the central partition's M7 opened to the global
+  router, and the shorts that typing the quadrants as core cells caused.
+- ``r07_top_second_pass.rst``: split cuts under the partitions' stacks, M8
+  over the partitions, the ECO's reference register, and the top's second
+  whole sign-off run with the layout picture; the rerouting ECO tried on
+  the partitions.

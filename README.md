@@ -11,47 +11,49 @@ hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own
 
 ![Routed top level](runs/images/ccu_top_final.png)
 
-The routed top level (run R05 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R07 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
-has had a whole sign-off run, each ending SIGNOFF OPEN with its misses in `signoff/pending` (the
-top's first run ended SIGNOFF FAIL, since its DRC markers in the power grid's vias had no pending
-row yet; the row was added and the whole run repeated).
-Figures come from runs R04 and R05 (`runs/r04_first_pass.rst`, `runs/r05_top_routed.rst`):
+has had a whole sign-off run, each ending SIGNOFF OPEN with its misses in `signoff/pending`.
+Figures come from runs R04, R05 and R07 (`runs/r04_first_pass.rst`, `runs/r05_top_routed.rst`,
+`runs/r07_top_second_pass.rst`):
 
 - ccu_central: R04, stages up to global routing at commit 66bfb80, detailed routing with the
   stage script of commit 0cc4c87, ECO, extraction, GDS, views and sign-off at d888e50.
 - ccu_quadrant: R04 up to detailed routing, then R05's ECO (Vt swaps), extraction, GDS, views and
   sign-off at commit 950b86c.
-- ccu_top: R05, floorplan to global routing at commit 950b86c, detailed routing at de6607d, ECO,
-  final stage, GDS and sign-off with the scripts of commit 306970b.
+- ccu_top: R07, floorplan and synthesis as in R05, power grid to global routing at commit
+  a1371a9, detailed routing with the stage script of de6607d, ECO, final stage, GDS and sign-off
+  with the scripts of commit 3b63247.
+- The partitions' databases were built before the ECO and final stages read the SDC again on the
+  extracted layout (3b63247), so their stages would run again from the committed scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +5.4 ps; central +14.4 ps; top +31.0 ps (TT +121.2, FF +167.0) | R05, R04, R05 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant -5.6 ps (3 endpoints, miss); central -8.8 ps (6 endpoints, miss); top -26.3 ps (11 endpoints; -32.8 ps at SS; miss) | R05, R04, R05 sign-off |
-| Flat timing across the hierarchy | same limits | setup +5.3 ps at SS; hold -32.9 ps at SS and -26.4 ps at FF in both modes (miss), with request-port paths into the quadrants at -9.1 ps at FF that the run on the partitions' views passes | R05 |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +5.4 ps; central +14.4 ps; top +5.1 ps (TT +121.2, FF +170.7) | R05, R04, R07 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant -5.6 ps (3 endpoints, miss); central -8.8 ps (6 endpoints, miss); top -28.7 ps (4 endpoints; -20.5 ps at SS; miss) | R05, R04, R07 sign-off |
+| Flat timing across the hierarchy | same limits | setup -3.9 ps at SS on one top input path that the top's own run passes by 5.1 ps; hold -20.5 ps at SS and -28.7 ps at FF in both modes (miss); paths across the partitions' edges pass | R07 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | partitions clean (KLayout deck and the router's rules); top 4,862 deck markers (V6 spacing and M6 width in the grid's stacks from M5 to M8) in the 303 of 1,512 windows that the deck ran on, the router's rules clean, LVS passes (miss); antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R04, R05 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 0.82%, central 0.30%, top 1.80% after routing | R05, R04, R05 |
+| DRC and antenna | clean | partitions clean (KLayout deck and the router's rules); top clean in the 303 of 1,512 windows that the deck ran on, the router's rules clean, LVS passes; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R04, R07 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 0.82%, central 0.30%, top 1.86% after routing | R05, R04, R07 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 52.6%, central 54.6% of the core (cells and macros, fill aside) | R04 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
-| Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R05 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top 394% (VSS) and 173% (VDD), with feed points only at the die edges (miss) | R04, R05 sign-off |
+| Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R07 |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.92%, central 1.02% of the worst rail; top 3.53% (VDD) and 2.94% (VSS) fed at the assumed bump array, at the middles of the partitions' supply pins (miss) | R04, R07 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um; top 2.97%, but 55 cells beyond 20 um, among them clock-tree buffers placed after the kits, farthest 30.9 um (miss) | R05, R04, R05 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss); top port-register skew 24.9 ps; one register at 91.3 ps slew (miss) | sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, 36,799 scan flops, each on exactly one chain | R05 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 16,581 placed | R04, R05 |
-| Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW, top 232.5 mW for the whole CCU (the partitions at their own runs' power) | sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.54%, 17.3 um; central 0.99%, 19.4 um; top 2.77%, but 135 cells beyond 20 um, among them clock-tree buffers placed after the kits, farthest 27.5 um (miss) | R05, R04, R07 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 46 ps, one register at 63.4 ps slew (miss); central 92.6 ps and 154.7 ps (miss); top port-register skew 37.8 ps; one register at 92.3 ps slew (miss) | sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each scan flop on exactly one chain | R07 |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (50,265 / 33,834 placed with taps and repair); top 17,963 placed | R04, R07 |
+| Power (workload, TT) | none set | quadrant 38.8 mW, central 67.8 mW, top 232.9 mW for the whole CCU (the partitions at their own runs' power) | sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -69,32 +71,34 @@ Closed:
   views at SS, TT and FF, each corner written in a session of its own from an SDC without
   set_driving_cell. At every level design, bench, coverage, mutants, size, structure, equiv, rtl,
   gatesim, crossings, placement, macros, grid, parasitics, corners, power, sdc and exceptions
-  pass; routing and lvs pass at every level, drc and ir at both partitions.
+  pass; routing, lvs and drc pass at every level (at the top, in the 303 of 1,512 windows that
+  the deck ran on), ir at both partitions.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
   reservation, the drop split, the floorplan and scan check, the four-state reset run and the
   scan flush. The flat timing and the clock report across the hierarchy ran on the routed top.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's clock: its tree builder draws tree wires straight across the partitions, and the
-  global router, which counts a block instance as blocked on every layer, routes them around or
-  overflows, so its estimate and the routed clock disagree. The routed top misses hold by up to
-  32.8 ps (12 endpoints), and has one long tree wire over the slew limit and one register over
-  the clock slew limit. Typing the partition masters as standard cells for the global route
-  frees M7 over them (an experiment after R05); the next pass uses that.
-- The top's supply: the M8 and M9 mesh is fed only at its pins on the die's east and west edges
-  and its M8 straps stop at the partitions, so the top's static drop is far over its 1% share.
-  Feed points over the die and M8 straps over the partitions are needed.
+- The top's hold: the routed top misses hold by up to 28.7 ps at FF (4 endpoints; 9 at SS), on
+  scan hops between spare flops of different far groups and one reset register. Those groups'
+  clock paths are long buffered wires in the channels, and their routed delay differs from the
+  global-route estimate by up to 39 ps, after hold repair there with 15 ps of margin. A routed
+  ECO with hold cells needs the rerouting ECO, which does not work yet (below). Three clock-path
+  repeaters are over the slew limit and one register over the clock slew limit.
+- The top's supply: fed at the assumed bump array, the static drop is 3.53% (VDD) and 2.94% (VSS)
+  against the top's 1% share. Sign-off feeds each partition's current into the middle of each of
+  its M6 supply pins, and the M7 reservation allows one column of cuts a track in each stack, so
+  the stacks next to those points carry each pin's current.
 - The top's `u_fill_request_link` registers the central partition's constant `fill_req_id[1]`,
   which leaves one register input untimed.
-- The top's DRC: 4,862 markers of V6 spacing and M6 width in the power grid's via stacks from
-  M5 to M8, which need a wider cut pitch in the grid script.
 - Hold misses at both partitions: the routed ECO repairs setup only, by Vt swaps. Its rerouting
-  path, needed for hold cells and port buffers, stops in the router (DRT-1231), and a reroute of
-  a partition costs about a whole detailed route.
+  path, needed for hold cells and port buffers, stops in the router (DRT-1231). Routing again after
+  each such stop got the quadrant past two of them (R07), but each attempt repeats the router's
+  first three iterations over the whole block (about an hour at 4 threads) and leaves about 420
+  M1 and M2 spacing markers; that path is not committed.
 - Scan-enable slew and port buffers on some scan_in ports at both partitions; clock slew and
   port-register skew at the central partition.
-- Spare kits at the top: 55 cells lie beyond 20 um of a kit, among them clock-tree buffers
+- Spare kits at the top: 135 cells lie beyond 20 um of a kit, among them clock-tree buffers
   placed after the kits.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
