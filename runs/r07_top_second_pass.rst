@@ -84,8 +84,11 @@ recorded in ``runs/signoff.csv``)::
    OPEN  electrical  slew 0.555 ns at wire7206/A, 0.445 ns at wire7190/A (3 pins)
    OPEN  clocks    slew 92.3 ps at TT, spare_20_flop/CLK
    OPEN  ir        drop/VDD 3.53% (24.7 mV at u_central), drop/VSS 2.94% (20.6 mV at u_quadrant_2)
-   PASS  drc       3 of 4 items (the fourth the stale row); the deck ran on 303 of the die's 1512 windows
+   PASS  drc       3 of 3 items in the repeated run; the deck ran on 303 of the die's 1512 windows
    PASS  routing 6 of 6, lvs 7 of 7, grid 7 of 7, power 3 of 3 (232.9 mW), sdc, exceptions, crossings
+   SIGNOFF OPEN ccu_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, constrained, levels
+
+The repeated run gave the same figures in 50 minutes, DRC 49 of them.
 
 Setup passes at every corner: +5.1 ps at SS (``cfg_valid`` to
 ``u_config_port.cfg_ready``), +121.2 ps at TT and +170.7 ps at FF; shift
