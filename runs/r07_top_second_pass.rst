@@ -88,7 +88,7 @@ recorded in ``runs/signoff.csv``)::
    PASS  routing 6 of 6, lvs 7 of 7, grid 7 of 7, power 3 of 3 (232.9 mW), sdc, exceptions, crossings
    SIGNOFF OPEN ccu_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, constrained, levels
 
-The repeated run gave the same figures in 50 minutes, DRC 49 of them.
+The repeated run gave the same figures in 53 minutes, 49 of them in DRC.
 
 Setup passes at every corner: +5.1 ps at SS (``cfg_valid`` to
 ``u_config_port.cfg_ready``), +121.2 ps at TT and +170.7 ps at FF; shift
