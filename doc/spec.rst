@@ -1134,14 +1134,21 @@ points.
 
 The top's grid has M5 and M6 straps over its own rows, M8 straps in two
 sets placed in the gaps between the M6 strap pairs (one set also runs along
-each port strip), M9 straps over the whole die, and M8 straps over the
-partitions between their M6 pin pairs. The M7 reservation limits every
-supply stack through M7 to cuts on free tracks: a stack from M5 to M8 is a
-single column of six cuts, and a stack from a partition's M6 pin to M9
-splits its V6 and V7 cuts into eight single vias on every third track.
-Sign-off feeds each partition's current into the middle of each of its M6
-supply pins, so the top's M9 pairs pass within 2.1 um of the middle of
-every partition.
+each port strip), M9 straps 3.2 um wide over the whole die, and M8 straps
+over the partitions between their M6 pin pairs. The M7 reservation limits
+every supply stack through M7 to cuts on free tracks: a stack from M5 to M8
+is a single column of six cuts, and a stack from a partition's M6 pin to M9
+has sixteen columns of three V6 and three V7 cuts, one column on every
+third track under the strap. Sign-off feeds each partition's current into
+the middle of each of its M6 supply pins, so the top's M9 pairs pass within
+2.1 um of the middle of every partition.
+
+That feed sets the top's drop. Each pin's current leaves through the few
+stacks next to its middle, over an M6 pin of 1.3 ohm per um, so the drop
+follows the current per pin. The top's grid alone does not bring it under
+the top's 1.0% (see the run records). Meeting it takes more current paths
+per partition: twice as many M6 pin pairs in the partition grids would
+halve the current per pin.
 
 Timing plan
 ===========

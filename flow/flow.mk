@@ -99,7 +99,7 @@ $(FLOW_OUT)/$(1)/floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.inputs
 	$$(call OPENROAD_STAGE,$(1),floorplan)
 
 $(eval $(call STAMP,$(1),pdn,$(FLOW_OUT)/$(1)/floorplan.odb $(STAGE_COMMON) flow/tcl/pdn.tcl \
-    $(wildcard flow/tcl/pdn_*.tcl) flow/tcl/m7_reserve.tcl))
+    $(if $(filter ccu_top,$(1)),flow/tcl/pdn_top.tcl flow/tcl/pdn_stacks.tcl flow/tcl/m7_reserve.tcl,flow/tcl/pdn_partition.tcl)))
 $(FLOW_OUT)/$(1)/pdn.odb: $(FLOW_OUT)/$(1)/pdn.inputs
 	$$(call OPENROAD_STAGE,$(1),pdn)
 

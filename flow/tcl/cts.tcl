@@ -106,6 +106,84 @@ if { $sram_clocks != {} } {
   }
 }
 
+# LONG LEAF WIRES
+# In the central partition the macro row keeps the tree's buffers to either
+# side of it, and some nets ran 60 to 120 um from their buffer to registers
+# and SRAMs beyond it: 154.7 ps of clock slew after routing (R04), against
+# 60 ps. In a partition, the registers and SRAMs of a tree net that lie
+# more than 30 um from its driver are grouped (20 um), and each group gets a
+# buffer on that net, placed at the member nearest the group's centre.
+if { $level != "ccu_top" } {
+  set near_limit [expr {30 * $dbu}]
+  set local_limit [expr {20 * $dbu}]
+  set local_count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    lassign [term_center $driver] driver_x driver_y
+    set groups {}
+    set seeds {}
+    foreach term [$net getITerms] {
+      if { $term == $driver || [$term getIoType] != "INPUT" } { continue }
+      set master [[$term getInst] getMaster]
+      if { ![string match SDF* [$master getName]] && ![$master isBlock] } { continue }
+      lassign [term_center $term] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit } { continue }
+      set found -1
+      for { set i 0 } { $i < [llength $seeds] } { incr i } {
+        lassign [lindex $seeds $i] seed_x seed_y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $local_limit } {
+          set found $i
+          break
+        }
+      }
+      if { $found < 0 } {
+        lappend seeds [list $x $y]
+        lappend groups [list [list $term $x $y]]
+      } else {
+        lset groups $found [concat [lindex $groups $found] [list [list $term $x $y]]]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set best_distance 1e18
+      foreach entry $group {
+        lassign $entry term x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set place_x $x
+          set place_y $y
+        }
+      }
+      set name clkbuf_local_$local_count
+      incr local_count
+      set size [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
+      set local_net [odb::dbNet_create $block ${name}_net]
+      $local_net setSigType CLOCK
+      foreach entry $group {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $local_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $local_net
+      $buffer setLocation [expr {round($place_x)}] [expr {round($place_y)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "CTS $level: $local_count local buffers for registers and SRAMs more than 30 um from their tree buffer"
+  detailed_placement
+}
+
 # FAR REGISTERS
 # The top's port strips and the east side are reached only across a
 # partition, and the tree builder drives their kits' flops from a buffer in
@@ -544,6 +622,7 @@ if { $partition_clocks != {} } {
     }
     lassign [lindex $points end] end_x end_y
     set driver [clock_buffer BUFx8_ASAP7_75t_L $net $end_x $end_y]
+    $driver rename clkbuf_far_group_$group_index
     set driver_net [[$driver findITerm Y] getNet]
     foreach entry $group {
       [lindex $entry 0] connect $driver_net

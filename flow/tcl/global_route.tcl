@@ -78,16 +78,47 @@ estimate_parasitics -global_routing
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+# The held scan_enable net is repaired too: left to the placement estimate,
+# its branches broke the slew limit after routing (R05).
+unset_case_analysis [get_ports scan_enable]
+if { $level == "ccu_top" } {
+  # Nets that cross a quadrant on M7 have no repeater over it. Two of them
+  # came out at 0.45 and 0.56 ns of slew after routing (R07), against the
+  # 0.32 ns limit and their estimate here, so the top repairs with margin.
+  repair_design -slew_margin 20 -cap_margin 20
+} else {
+  repair_design
+}
+set_case_analysis 0 [get_ports scan_enable]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# The top's clock crosses the partitions on M7, where the router's estimate
-# and the routed wire still differ, so its hold is repaired with more margin.
-repair_hold [expr {$level == "ccu_top" ? 15 : 8}]
+# Routed hold came out 14 ps below this stage's estimate in the quadrant
+# (R05), and flat timing reads hold inside a partition up to 6 ps worse
+# than the partition alone does. On the top the far groups' clock paths
+# are long channel wires whose routed delay moved up to 39 ps from the
+# estimate (R07), so registers clocked from a far group get 25 ps more hold
+# uncertainty while hold is repaired. A 40 ps margin over the whole top
+# would have touched some 3,000 endpoints.
+set far_clock_pins {}
+if { $level == "ccu_top" } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if { $driver != "NULL" && [string match clkbuf_far_group_* [[$driver getInst] getName]] } {
+      lappend far_clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  puts "ROUTE $level: [llength $far_clock_pins] registers clocked from far groups"
+  set_clock_uncertainty -hold 33 $far_clock_pins
+}
+repair_hold [expr {$level == "ccu_top" ? 20 : 22}]
+if { $far_clock_pins != {} } {
+  set_clock_uncertainty -hold 8 $far_clock_pins
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_timing.rpt

@@ -29,7 +29,9 @@ foreach net_name {VDD VSS} {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
         set via [$box getBlockVia]
-        if { $via == "NULL" } { continue }
+        if { $via == "NULL" } {
+          set via [$box getTechVia]
+        }
         lassign [$box getViaXY] via_x via_y
         set shapes {}
         foreach via_box [$via getBoxes] {

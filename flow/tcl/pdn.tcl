@@ -18,6 +18,7 @@ source flow/tcl/pdn_[expr {$level == "ccu_top" ? "top" : "partition"}].tcl
 pdngen
 if { $level == "ccu_top" } {
   set block [ord::get_db_block]
+  source flow/tcl/pdn_stacks.tcl
   source flow/tcl/m7_reserve.tcl
 }
 check_power_grid -net VDD

@@ -28,10 +28,13 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.2 -pitch 27.0 -offset 
 add_pdn_stripe -grid core -layer M8 -width 1.3 -spacing 0.3 -pitch 27.0 -offset 13.405
 
 # Each partition takes its current at the middle of its M6 pins, so an M9
-# pair passes within 2.1 um of the middle of every partition. The pair's
-# centres stand half a track off the M7 grid, which puts the split cuts
-# below on free tracks.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.128 -pitch 21.504 -offset 13.424
+# pair passes within 2.1 um of the middle of every partition. The straps'
+# edges keep the M7 grid's phase, which puts the split cuts below on free
+# tracks. At 1.6 um the straps held eight split cuts a stack and the drop
+# at the partitions was 3.53% (R07); at 3.2 um they hold sixteen, and the
+# strap beside each middle covers it closely enough for the M6 pin's
+# current to spread over them.
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 0.064 -pitch 21.504 -offset 12.688
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # V6 cuts must stand 45 nm apart (80 nm pitch) and an M6 pad may be at most
 # 640 nm tall, so the stacks are six cuts high.

@@ -1,9 +1,11 @@
 # SCAN ENABLE TREE
 # scan_enable is constant in both modes, so repair_design leaves its net
 # alone. Its loads are ordered along 5 um bands and cut into groups of at
-# most 24 within 40 um, each behind a leaf buffer, and a root buffer at the
-# port drives the leaves. The electrical repair that follows buffers the
-# root's net with the case analysis lifted.
+# most 24 within 40 um, each behind a leaf buffer. Runs of at most 16 leaves
+# share a branch buffer, and a root buffer at the port drives the branches.
+# With the leaves on the root's net, their inputs reached 0.42 ns of slew
+# after routing (R05), against 0.32 ns. The electrical repairs that follow
+# buffer the root's net with the case analysis lifted.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm scan_enable] getNet]
@@ -47,6 +49,7 @@ lappend groups $group
 # for both.
 set root_net [odb::dbNet_create $block scan_enable_root_net]
 set index 0
+set leaves {}
 foreach members $groups {
   set name scan_enable_leaf_$index
   incr index
@@ -62,6 +65,30 @@ foreach members $groups {
     $term connect $net
   }
   [$buffer findITerm Y] connect $net
+  set leaf_x [expr {$sum_x / [llength $members]}]
+  set leaf_y [expr {$sum_y / [llength $members]}]
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  lappend leaves [list $buffer $leaf_x $leaf_y]
+}
+
+# Branch buffers
+set branch_count 0
+for { set first 0 } { $first < [llength $leaves] } { incr first 16 } {
+  set members [lrange $leaves $first [expr {$first + 15}]]
+  set name scan_enable_branch_$branch_count
+  incr branch_count
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member leaf x y
+    incr sum_x $x
+    incr sum_y $y
+    [$leaf findITerm A] connect $net
+  }
+  [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $root_net
   $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   $buffer setPlacementStatus PLACED
@@ -74,4 +101,4 @@ set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en
 set pin_box [lindex [[lindex [[$block findBTerm scan_enable] getBPins] 0] getBoxes] 0]
 $root setLocation [$pin_box xMin] [$pin_box yMin]
 $root setPlacementStatus PLACED
-puts "SCAN $level: scan_enable tree of $index leaf buffers and a root"
+puts "SCAN $level: scan_enable tree of $index leaf buffers, $branch_count branch buffers and a root"

@@ -35,6 +35,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set port_loads [$previous getITerms]
   if { [llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
     set previous [[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  } else {
+    # A scan_in that the RTL leaves unread got no port buffer in the
+    # floorplan stage, so it gets one here, at its pin.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$port]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$port]
+    foreach term $port_loads {
+      $term disconnect
+      $term connect $buffered
+    }
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $buffered
+    set pin_box [lindex [[lindex [$in_term getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set previous $buffered
   }
   foreach entry [lrange $flops $first $last] {
     set inst [lindex $entry 2]

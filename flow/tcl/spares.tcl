@@ -14,10 +14,10 @@ set kit_gates {
 
 # Kits stand on points of a 5.5 um grid. Every cell gets a kit within the
 # reach below, and the rest of the 20 um limit covers the kit's own 3.7 um
-# and legalization. The top's cells lie in thin strips, where only the longest
-# reach keeps the kit count under the limit.
+# and legalization. At 18.5 um on the top, 135 cells came out beyond 20 um
+# of a whole kit after routing (R07), with kits at 2.77% of the cell area.
 set kit_pitch 5.5
-set kit_reach [dict get {ccu_quadrant 17.0 ccu_central 17.0 ccu_top 18.5} $level]
+set kit_reach [dict get {ccu_quadrant 17.0 ccu_central 17.0 ccu_top 16.0} $level]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
