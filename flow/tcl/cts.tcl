@@ -40,8 +40,13 @@ if { $level == "ccu_top" } {
 }
 
 # TREE
+# On the top the tree builder's own wire repair ran ahead of the far
+# registers' removal below, and hid port-strip registers behind a repeater
+# chain over a quadrant (160 um, 0.56 ns of slew in R07). The top repairs
+# its tree wires once the far and local loads are settled.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+set repair_flag [expr {$level == "ccu_top" ? {} : {-repair_clock_nets}}]
+clock_tree_synthesis -sink_clustering_enable {*}$repair_flag \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
@@ -104,84 +109,6 @@ if { $sram_clocks != {} } {
     puts [format "CTS %s: %s clock on %s, %.1f um away" $level [[$term getInst] getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
   }
-}
-
-# LONG LEAF WIRES
-# In the central partition the macro row keeps the tree's buffers to either
-# side of it, and some nets ran 60 to 120 um from their buffer to registers
-# and SRAMs beyond it: 154.7 ps of clock slew after routing (R04), against
-# 60 ps. In a partition, the registers and SRAMs of a tree net that lie
-# more than 30 um from its driver are grouped (20 um), and each group gets a
-# buffer on that net, placed at the member nearest the group's centre.
-if { $level != "ccu_top" } {
-  set near_limit [expr {30 * $dbu}]
-  set local_limit [expr {20 * $dbu}]
-  set local_count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } { continue }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } { continue }
-    lassign [term_center $driver] driver_x driver_y
-    set groups {}
-    set seeds {}
-    foreach term [$net getITerms] {
-      if { $term == $driver || [$term getIoType] != "INPUT" } { continue }
-      set master [[$term getInst] getMaster]
-      if { ![string match SDF* [$master getName]] && ![$master isBlock] } { continue }
-      lassign [term_center $term] x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit } { continue }
-      set found -1
-      for { set i 0 } { $i < [llength $seeds] } { incr i } {
-        lassign [lindex $seeds $i] seed_x seed_y
-        if { abs($x - $seed_x) + abs($y - $seed_y) <= $local_limit } {
-          set found $i
-          break
-        }
-      }
-      if { $found < 0 } {
-        lappend seeds [list $x $y]
-        lappend groups [list [list $term $x $y]]
-      } else {
-        lset groups $found [concat [lindex $groups $found] [list [list $term $x $y]]]
-      }
-    }
-    foreach group $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach entry $group {
-        set sum_x [expr {$sum_x + [lindex $entry 1]}]
-        set sum_y [expr {$sum_y + [lindex $entry 2]}]
-      }
-      set center_x [expr {$sum_x / [llength $group]}]
-      set center_y [expr {$sum_y / [llength $group]}]
-      set best_distance 1e18
-      foreach entry $group {
-        lassign $entry term x y
-        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-        if { $distance < $best_distance } {
-          set best_distance $distance
-          set place_x $x
-          set place_y $y
-        }
-      }
-      set name clkbuf_local_$local_count
-      incr local_count
-      set size [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
-      set local_net [odb::dbNet_create $block ${name}_net]
-      $local_net setSigType CLOCK
-      foreach entry $group {
-        [lindex $entry 0] disconnect
-        [lindex $entry 0] connect $local_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $local_net
-      $buffer setLocation [expr {round($place_x)}] [expr {round($place_y)}]
-      $buffer setPlacementStatus PLACED
-    }
-  }
-  puts "CTS $level: $local_count local buffers for registers and SRAMs more than 30 um from their tree buffer"
-  detailed_placement
 }
 
 # FAR REGISTERS
@@ -303,6 +230,87 @@ if { $level == "ccu_top" } {
   puts "CTS $level: [llength $far_ungated] far registers of the ungated tree in [llength $far_groups] groups"
   detailed_placement
 }
+
+# LONG LEAF WIRES
+# In the central partition the macro row keeps the tree's buffers to either
+# side of it, and some nets ran 60 to 120 um from their buffer to registers
+# and SRAMs beyond it: 154.7 ps of clock slew after routing (R04), against
+# 60 ps. On the top a register 38 um from its buffer reached 92.3 ps (R07).
+# The registers and SRAMs of a tree net that lie more than 30 um (top: 25 um,
+# the far registers being gone) from its driver are grouped (20 um), and
+# each group gets a buffer on that net, placed at the member nearest the
+# group's centre.
+set near_limit [expr {($level == "ccu_top" ? 25 : 30) * $dbu}]
+set local_limit [expr {20 * $dbu}]
+set local_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } { continue }
+  lassign [term_center $driver] driver_x driver_y
+  set groups {}
+  set seeds {}
+  foreach term [$net getITerms] {
+    if { $term == $driver || [$term getIoType] != "INPUT" } { continue }
+    set master [[$term getInst] getMaster]
+    if { ![string match SDF* [$master getName]] && ![$master isBlock] } { continue }
+    lassign [term_center $term] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit } { continue }
+    set found -1
+    for { set i 0 } { $i < [llength $seeds] } { incr i } {
+      lassign [lindex $seeds $i] seed_x seed_y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $local_limit } {
+        set found $i
+        break
+      }
+    }
+    if { $found < 0 } {
+      lappend seeds [list $x $y]
+      lappend groups [list [list $term $x $y]]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list [list $term $x $y]]]
+    }
+  }
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set center_x [expr {$sum_x / [llength $group]}]
+    set center_y [expr {$sum_y / [llength $group]}]
+    set best_distance 1e18
+    foreach entry $group {
+      lassign $entry term x y
+      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set place_x $x
+        set place_y $y
+      }
+    }
+    set name clkbuf_local_$local_count
+    incr local_count
+    set size [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
+    set local_net [odb::dbNet_create $block ${name}_net]
+    $local_net setSigType CLOCK
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $local_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local_net
+    $buffer setLocation [expr {round($place_x)}] [expr {round($place_y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "CTS $level: $local_count local buffers for registers and SRAMs more than [expr {$near_limit / $dbu}] um from their tree buffer"
+if { $level == "ccu_top" } {
+  repair_clock_nets
+}
+detailed_placement
 
 # PATHS THROUGH THE CHANNELS
 # A grid of 2 um cells over the die: a cell is free where no partition lies
