@@ -236,13 +236,39 @@ if { $level == "ccu_top" } {
 # side of it, and some nets ran 60 to 120 um from their buffer to registers
 # and SRAMs beyond it: 154.7 ps of clock slew after routing (R04), against
 # 60 ps. On the top a register 38 um from its buffer reached 92.3 ps (R07).
-# The registers and SRAMs of a tree net that lie more than 30 um (top: 25 um,
-# the far registers being gone) from its driver are grouped (20 um), and
-# each group gets a buffer on that net, placed at the member nearest the
-# group's centre.
+# A register or SRAM that lies more than 30 um (top: 25 um, the far
+# registers being gone) from its net's driver moves to the nearest leaf net
+# of the same tree (same gate or root) whose driver is within that reach,
+# which keeps its arrival. Where the tree has none, the far loads are
+# grouped (20 um) and each group gets a buffer on their net, placed at the
+# member nearest the group's centre; such a buffer made a quadrant port
+# register 24 ps late (R08, port-register skew 70 ps).
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { return $net }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } { continue }
+  foreach term [$net getITerms] {
+    if { [string match SDF* [[[$term getInst] getMaster] getName]] } {
+      lassign [term_center $driver] x y
+      dict lappend leaf_nets [[tree_root $net] getName] [list $net $x $y]
+      break
+    }
+  }
+}
 set near_limit [expr {($level == "ccu_top" ? 25 : 30) * $dbu}]
 set local_limit [expr {20 * $dbu}]
 set local_count 0
+set moved_count 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } { continue }
   set driver [$net getFirstOutput]
@@ -256,6 +282,25 @@ foreach net [$block getNets] {
     if { ![string match SDF* [$master getName]] && ![$master isBlock] } { continue }
     lassign [term_center $term] x y
     if { abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit } { continue }
+    set nearest {}
+    set nearest_distance $near_limit
+    set root [[tree_root $net] getName]
+    if { [dict exists $leaf_nets $root] } {
+      foreach leaf [dict get $leaf_nets $root] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if { $leaf_net != $net && $distance <= $nearest_distance } {
+          set nearest $leaf_net
+          set nearest_distance $distance
+        }
+      }
+    }
+    if { $nearest != {} } {
+      $term disconnect
+      $term connect $nearest
+      incr moved_count
+      continue
+    }
     set found -1
     for { set i 0 } { $i < [llength $seeds] } { incr i } {
       lassign [lindex $seeds $i] seed_x seed_y
@@ -306,7 +351,7 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "CTS $level: $local_count local buffers for registers and SRAMs more than [expr {$near_limit / $dbu}] um from their tree buffer"
+puts "CTS $level: registers and SRAMs more than [expr {$near_limit / $dbu}] um from their tree buffer: $moved_count moved to a nearer leaf, $local_count local buffers for the rest"
 if { $level == "ccu_top" } {
   repair_clock_nets
 }

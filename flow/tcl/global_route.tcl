@@ -98,26 +98,33 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Routed hold came out 14 ps below this stage's estimate in the quadrant
 # (R05), and flat timing reads hold inside a partition up to 6 ps worse
-# than the partition alone does. On the top the far groups' clock paths
-# are long channel wires whose routed delay moved up to 39 ps from the
-# estimate (R07), so registers clocked from a far group get 25 ps more hold
-# uncertainty while hold is repaired. A 40 ps margin over the whole top
-# would have touched some 3,000 endpoints.
-set far_clock_pins {}
-if { $level == "ccu_top" } {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+# than the partition alone does. The margins cover those gaps. Two kinds of
+# endpoint lost more and get extra hold uncertainty while hold is repaired:
+# the SRAM inputs, whose delay cells crowd at the macro pins and moved in
+# legalization (a quadrant data macro input went from 22 ps here to 7.8 ps
+# after it and -5.1 ps routed, R08), and on the top the registers clocked
+# from a far group, whose clock runs over long channel wires that moved up
+# to 39 ps from the estimate (R07). A 40 ps margin over the whole top would
+# have touched some 3,000 endpoints.
+set extra_hold_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { $level != "ccu_top" && [$master isBlock] } {
+    lappend extra_hold_pins [get_pins [$inst getName]/clk]
+  } elseif { $level == "ccu_top" && [string match SDF* [$master getName]] } {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if { $driver != "NULL" && [string match clkbuf_far_group_* [[$driver getInst] getName]] } {
-      lappend far_clock_pins [get_pins [$inst getName]/CLK]
+      lappend extra_hold_pins [get_pins [$inst getName]/CLK]
     }
   }
-  puts "ROUTE $level: [llength $far_clock_pins] registers clocked from far groups"
-  set_clock_uncertainty -hold 33 $far_clock_pins
+}
+puts "ROUTE $level: [llength $extra_hold_pins] clock pins with extra hold uncertainty in repair"
+if { $extra_hold_pins != {} } {
+  set_clock_uncertainty -hold [expr {$level == "ccu_top" ? 33 : 28}] $extra_hold_pins
 }
 repair_hold [expr {$level == "ccu_top" ? 20 : 22}]
-if { $far_clock_pins != {} } {
-  set_clock_uncertainty -hold 8 $far_clock_pins
+if { $extra_hold_pins != {} } {
+  set_clock_uncertainty -hold 8 $extra_hold_pins
 }
 global_route -start_incremental
 detailed_placement
