@@ -148,6 +148,39 @@ if { $eco_mode == "swap" } {
       $level $round [llength $ends] $changed [sta::worst_slack -max -corner ss]]
     if { $changed == 0 } { break }
   }
+  # Drivers of nets over the slew limit take their SLVT twins, which drive
+  # harder from the same outline: on the central partition's second routed
+  # database 63 slew misses fell to 10, hold unchanged (R08).
+  unset_case_analysis [get_ports scan_enable]
+  for { set round 0 } { $round < 3 } { incr round } {
+    set report $out/eco_slew_$round.rpt
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set drivers [dict create]
+    foreach line [split [read $file] \n] {
+      if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } { continue }
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if { $inst == "NULL" } { error "ECO slew report names $name, which the database lacks" }
+      set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+      if { $driver != "NULL" } { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+    close $file
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF|ICG)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
+      set twin [$db findMaster [string range $master 0 end-1]SL]
+      if { $twin == "NULL" } { continue }
+      $inst swapMaster $twin
+      incr changed
+    }
+    puts "ECO $level: slew round $round, [dict size $drivers] drivers of nets over the limit, $changed to SLVT, [sta::max_slew_violation_count] slew misses left"
+    if { $changed == 0 } { break }
+  }
+  set_case_analysis 0 [get_ports scan_enable]
   set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
