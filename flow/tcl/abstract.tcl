@@ -33,7 +33,11 @@ if { $stage == "final" } {
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 # PHYSICAL VIEW
+# Obstructions follow the block's own shapes, bloated and merged. Covering
+# every occupied layer whole closed M6 along the central partition's edges
+# once its router had used M6, and the top's channels beside it overflowed
+# (R08: 486 overflows in the first global route, 0 in R07).
 if { $corner == "ss" } {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  write_abstract_lef $out/$level.lef
 }
 stage_time abstract_$corner $stage_start
