@@ -146,6 +146,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router); deck clean in the 303 of 1,512 windows it ran on
      - 2,184
      - n/a
+   * - R08
+     - fbbe646, 97507e5, 05875b2
+     - ccu_quadrant
+     - GDS, whole sign-off run (PASS)
+     - +14.2
+     - 0.0
+     - +14.3
+     - 0
+     - 0
+     - 7,548
+     - 54.1%
+   * - R08
+     - fbbe646, 05875b2
+     - ccu_central
+     - GDS, whole sign-off run (OPEN)
+     - +10.6
+     - 0.0
+     - +0.96
+     - 0
+     - 0
+     - 5,073
+     - 55.9%
 
 Records:
 
@@ -170,3 +192,8 @@ Records:
   over the partitions, the ECO's reference register, and the top's second
   whole sign-off run with the layout picture; the rerouting ECO tried on
   the partitions.
+- ``r08_partitions_second_pass.rst``: scan port buffers, a branch level in
+  the scan-enable tree, far tree loads moved to nearer leaves, SRAM inputs
+  repaired for hold with extra uncertainty, slew swaps in the routed ECO,
+  and both partitions' whole sign-off runs (the quadrant signed off), with
+  the layout pictures.
