@@ -168,6 +168,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0
      - 5,073
      - 55.9%
+   * - R09
+     - 05875b2
+     - ccu_top
+     - GDS, whole sign-off run (FAIL)
+     - +23.0
+     - 0.0
+     - -4.5 (1 endpoint; +6.8 at SS)
+     - 266 (first route, one scan-enable net over a quadrant)
+     - 1 short (router); 1 deck marker in the 303 of 1,512 windows
+     - 2,338
+     - n/a
 
 Records:
 
@@ -197,3 +208,7 @@ Records:
   repaired for hold with extra uncertainty, slew swaps in the routed ECO,
   and both partitions' whole sign-off runs (the quadrant signed off), with
   the layout pictures.
+- ``r09_top_third_pass.rst``: the top's grid with wider M9 straps and
+  three-cut stack columns, the central partition's LEF from its own shapes,
+  the top's tree wire repair after the far registers, targeted hold
+  uncertainty, and the top's whole sign-off run, with the layout picture.
