@@ -51,9 +51,6 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ccu_quadra
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.1 0.1} -split_cuts {M7 0.192} \
   -fixed_vias {VIA67 VIA78 VIA89}
 
-# M8 over the partitions, 4.86 um from a partition's lower edge and every
-# 5.4 um on, which falls in the gap between two of its M6 pin pairs in
-# either orientation. With no M8 there, the current under a partition had
-# only the M9 straps.
-add_pdn_stripe -grid partitions -layer M8 -width 1.2 -spacing 4.2 -pitch 10.8 -offset 4.86
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
+# M8 over the partitions is a bar beside each M6 pin, laid by
+# pdn_stacks.tcl after pdngen; the bars replace the 1.2 um straps in the
+# gaps, which left the middles' current to a single M9 strap.
