@@ -532,7 +532,7 @@ proc pin_arrival { term } {
 set clock_buffer_count 0
 proc clock_buffer { master input_net x y } {
   set block [ord::get_db_block]
-  set name clkbuf_top_$::clock_buffer_count
+  set name clkbuf_[expr {$::level == "ccu_top" ? "top" : "port"}]_$::clock_buffer_count
   incr ::clock_buffer_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -868,6 +868,200 @@ if { $partition_clocks != {} } {
   }
   foreach driver $group_drivers {
     puts [format "CTS %s: far group of %s at %.1f ps" $level [$driver getName] [group_arrival $driver]]
+  }
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 50 ps of the mean
+# arrival over all registers, and the tree builder balances only the tree
+# as a whole: the central partition's port registers spread from 57 ps
+# before that mean to 67 ps after it (R08). A port register more than 30 ps
+# off the mean here moves to the leaf net of its own tree, driven within
+# 25 um of it, whose registers are clocked nearest the mean. Early ones
+# with no such leaf share a delay buffer ahead of their clock pins, one for
+# each leaf. A late one looks for a leaf up to 40 um away, and where its
+# tree starts at a clock gate with no such leaf, the gate takes its clock
+# from one level up. Three rounds.
+
+# The registers on port paths: forward from the inputs and back from the
+# outputs through logic, stopping at registers, clock gates and macros.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set pending {}
+  foreach port [$block getBTerms] {
+    if { [$port getIoType] == "INPUT" && [$port getName] ni {clk scan_enable} } {
+      lappend pending [$port getNet]
+    }
+  }
+  set seen [dict create]
+  while { $pending != {} } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if { $net == "NULL" || [dict exists $seen $net] || [$net getSigType] == "CLOCK" } { continue }
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if { [$term getIoType] != "INPUT" } { continue }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if { [string match SDF* [$master getName]] } {
+        dict set registers $inst 1
+      } elseif { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output getIoType] == "OUTPUT" } { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  set pending {}
+  foreach port [$block getBTerms] {
+    if { [$port getIoType] == "OUTPUT" } { lappend pending [$port getNet] }
+  }
+  set seen [dict create]
+  while { $pending != {} } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if { $net == "NULL" || [dict exists $seen $net] || [$net getSigType] == "CLOCK" } { continue }
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [string match SDF* [$master getName]] } {
+      dict set registers $inst 1
+    } elseif { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      foreach input [$inst getITerms] {
+        if { [$input getIoType] == "INPUT" && [$input getSigType] == "SIGNAL" } { lappend pending [$input getNet] }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+set port_registers [port_registers]
+set port_registers [lsort -unique $port_registers]
+set port_window 30.0
+set port_reach [expr {25 * $dbu}]
+for { set round 0 } { $round < 3 } { incr round } {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+    set term [$inst findITerm CLK]
+    set arrival [pin_arrival $term]
+    if { abs($arrival) > 1e9 } { continue }
+    set sum [expr {$sum + $arrival}]
+    incr count
+    dict lappend leaves [[$term getNet] getName] $arrival
+  }
+  set mean [expr {$sum / $count}]
+  set leaf_list {}
+  dict for {name arrivals} $leaves {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    lassign [term_center $driver] x y
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend leaf_list [list $net [[tree_root $net] getName] $x $y $leaf_mean [llength $arrivals]]
+  }
+  set moved 0
+  set delayed 0
+  set outside 0
+  set worst 0.0
+  set early [dict create]
+  set late_gates [dict create]
+  foreach inst $port_registers {
+    set term [$inst findITerm CLK]
+    set arrival [pin_arrival $term]
+    set offset [expr {$arrival - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if { abs($offset) <= $port_window } { continue }
+    incr outside
+    set net [$term getNet]
+    set root [[tree_root $net] getName]
+    lassign [term_center $term] x y
+    set best {}
+    set best_offset [expr {abs($offset) - 5.0}]
+    foreach reach [list $port_reach [expr {$offset > 0 ? 1.6 * $port_reach : $port_reach}]] {
+      foreach leaf $leaf_list {
+        lassign $leaf leaf_net leaf_root leaf_x leaf_y leaf_mean
+        if { $leaf_net == $net || $leaf_root != $root } { continue }
+        if { abs($x - $leaf_x) + abs($y - $leaf_y) > $reach } { continue }
+        if { abs($leaf_mean - $mean) < $best_offset } {
+          set best $leaf_net
+          set best_offset [expr {abs($leaf_mean - $mean)}]
+        }
+      }
+      if { $best != {} } { break }
+    }
+    if { $best != {} && [llength [$net getITerms]] > 2 } {
+      $term disconnect
+      $term connect $best
+      incr moved
+    } elseif { $offset < 0 } {
+      dict lappend early [$net getName] $term
+    } elseif { [[tree_root $net] getFirstOutput] != "NULL" && $round < 2 } {
+      dict set late_gates [[[tree_root $net] getFirstOutput] getInst] 1
+    } elseif { $round == 2 } {
+      puts [format "CTS %s: port register %s %.1f ps after the mean, no earlier leaf of its tree within reach" \
+        $level [$inst getName] $offset]
+    }
+  }
+
+  # A late gated tree with no earlier leaf takes its gate's clock one
+  # buffer further up.
+  set lifted 0
+  foreach gate [dict keys $late_gates] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } { continue }
+    set clock_pin [$gate findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } { continue }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr lifted
+  }
+  set late_gates [dict create]
+
+  # Early registers of one leaf share a delay buffer.
+  dict for {name terms} $early {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $terms {
+      lassign [term_center $term] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [clock_buffer BUFx4_ASAP7_75t_L [$block findNet $name] \
+      [expr {$sum_x / [llength $terms] / $dbu}] [expr {$sum_y / [llength $terms] / $dbu}]]
+    foreach term $terms {
+      $term disconnect
+      $term connect [[$buffer findITerm Y] getNet]
+    }
+    incr delayed [llength $terms]
+  }
+  puts [format "CTS %s: port registers round %d, %d of %d more than %.0f ps off the mean of %.1f ps (worst %.1f ps), %d moved to another leaf, %d delayed in %d groups, %d gates lifted" \
+    $level $round $outside [llength $port_registers] $port_window $mean $worst $moved $delayed [dict size $early] $lifted]
+  if { $moved + $delayed + $lifted == 0 } { break }
+  detailed_placement
+}
+
+# KITS FOR THE TREE
+# The top's tree puts buffers along channel stretches that held no cell at
+# placement, beyond every kit's reach (R09: a tree buffer 22.8 um from the
+# nearest kit). The kit step runs again, and its new flops clock from the
+# nearest ungated leaf.
+if { $level == "ccu_top" } {
+  set kit_clock_leaves {}
+  foreach leaf [ungated_leaf_drivers $clock_net] {
+    lassign [term_center [$leaf findITerm Y]] x y
+    lappend kit_clock_leaves [list [[$leaf findITerm Y] getNet] $x $y]
+  }
+  source flow/tcl/spares.tcl
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [string match spare_* [$inst getName]] } { $inst setPlacementStatus FIRM }
   }
 }
 

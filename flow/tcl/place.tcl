@@ -41,6 +41,13 @@ repair_electrical
 global_connect
 check_placement -verbose
 
+# Kits stay where they were legalized. Left PLACED, later legalizations
+# spread a top kit's members over 18 um, and cells 7 um from its flop lay
+# beyond 20 um of its farthest member (R09).
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } { $inst setPlacementStatus FIRM }
+}
+
 # REPORTS
 source flow/tcl/report.tcl
 write_db $out/place.odb

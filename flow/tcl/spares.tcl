@@ -227,7 +227,21 @@ foreach point $points {
 
   set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] ${prefix}_flop]
   [$flop findITerm D] connect $tie_net
-  [$flop findITerm CLK] connect $clock_net
+  # Once the tree is built, a kit added later clocks from the nearest leaf.
+  if { [info exists kit_clock_leaves] } {
+    set best_distance 1e18
+    foreach leaf $kit_clock_leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set kit_clock $leaf_net
+      }
+    }
+    [$flop findITerm CLK] connect $kit_clock
+  } else {
+    [$flop findITerm CLK] connect $clock_net
+  }
   set flop_net [odb::dbNet_create $block ${prefix}_flop_q]
   [$flop findITerm QN] connect $flop_net
   lappend members $flop
