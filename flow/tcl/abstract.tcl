@@ -33,15 +33,18 @@ if { $stage == "final" } {
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 # PHYSICAL VIEW
-# The central partition's obstructions follow its own shapes, bloated and
-# merged: covering every occupied layer whole closed M6 along its edges once
-# its router had used M6, and the top's channels beside it overflowed (R08:
-# 486 overflows in the first global route, 0 in R07). The quadrant keeps
-# whole-layer obstructions, since with its own shapes the top's router
-# found no access to some of its operand pins (DRT-0073, R08).
+# The central partition's obstructions follow its own shapes, bloated by two
+# pitches: covering every occupied layer whole closed M6 along its edges
+# once its router had used M6, and the top's channels beside it overflowed
+# (R08: 486 overflows in the first global route, 0 in R07). At the writer's
+# default of ten pitches, merged shapes beside its pins left the top's
+# router one short and the deck one corner-spacing marker just inside its
+# edge (R09). The quadrant keeps whole-layer obstructions, since with its
+# own shapes the top's router found no access to some of its operand pins
+# (DRT-0073, R08).
 if { $corner == "ss" } {
   if { $level == "ccu_central" } {
-    write_abstract_lef $out/$level.lef
+    write_abstract_lef -bloat_factor 2 $out/$level.lef
   } else {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
   }

@@ -81,14 +81,11 @@ estimate_parasitics -global_routing
 # The held scan_enable net is repaired too: left to the placement estimate,
 # its branches broke the slew limit after routing (R05).
 unset_case_analysis [get_ports scan_enable]
-if { $level == "ccu_top" } {
-  # Nets that cross a quadrant on M7 have no repeater over it. Two of them
-  # came out at 0.45 and 0.56 ns of slew after routing (R07), against the
-  # 0.32 ns limit and their estimate here, so the top repairs with margin.
-  repair_design -slew_margin 20 -cap_margin 20
-} else {
-  repair_design
-}
+# Routed wires outgrow this estimate: nets that cross a quadrant on M7 have
+# no repeater over it and came out at 0.45 and 0.56 ns of slew (R07), and
+# ten central partition nets at up to 0.344 ns with SLVT drivers (R08),
+# against the 0.32 ns limit. Every level repairs with margin.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_enable]
 global_route -start_incremental
 detailed_placement
@@ -107,10 +104,13 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # to 39 ps from the estimate (R07). A 40 ps margin over the whole top would
 # have touched some 3,000 endpoints.
 set extra_hold_pins {}
+set partition_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if { $level != "ccu_top" && [$master isBlock] } {
     lappend extra_hold_pins [get_pins [$inst getName]/clk]
+  } elseif { $level == "ccu_top" && [$master isBlock] } {
+    lappend partition_clock_pins [get_pins [$inst getName]/clk]
   } elseif { $level == "ccu_top" && [string match SDF* [$master getName]] } {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if { $driver != "NULL" && [string match clkbuf_far_group_* [[$driver getInst] getName]] } {
@@ -122,9 +122,19 @@ puts "ROUTE $level: [llength $extra_hold_pins] clock pins with extra hold uncert
 if { $extra_hold_pins != {} } {
   set_clock_uncertainty -hold [expr {$level == "ccu_top" ? 33 : 28}] $extra_hold_pins
 }
+# A partition's timing view gives its hold checks without the 5% derate on
+# its own tree, which flat timing applies: inputs of quadrant 0 read 15 ps
+# worse at SS in flat timing than in the top's own run (R09). The partitions'
+# clock pins take 20 ps more while the top repairs hold.
+if { $partition_clock_pins != {} } {
+  set_clock_uncertainty -hold 28 $partition_clock_pins
+}
 repair_hold [expr {$level == "ccu_top" ? 20 : 22}]
 if { $extra_hold_pins != {} } {
   set_clock_uncertainty -hold 8 $extra_hold_pins
+}
+if { $partition_clock_pins != {} } {
+  set_clock_uncertainty -hold 8 $partition_clock_pins
 }
 global_route -start_incremental
 detailed_placement

@@ -73,9 +73,35 @@ foreach members $groups {
 }
 
 # Branch buffers
+# Runs of leaves are also cut at 60 um of spread: in band order one branch
+# took leaves on both sides of a quadrant, and its net crossed the quadrant
+# (R09, 178 overflows on M3 in one column).
+set branch_span_limit [expr {60.0 * $dbu}]
+set runs {}
+set run {}
+foreach leaf $leaves {
+  lassign $leaf buffer x y
+  if { $run != {} } {
+    set spread [expr {max($x, $x_high) - min($x, $x_low) + max($y, $y_high) - min($y, $y_low)}]
+  }
+  if { $run == {} || [llength $run] >= 16 || $spread > $branch_span_limit } {
+    if { $run != {} } { lappend runs $run }
+    set run {}
+    set x_low $x
+    set x_high $x
+    set y_low $y
+    set y_high $y
+  }
+  lappend run $leaf
+  set x_low [expr {min($x_low, $x)}]
+  set x_high [expr {max($x_high, $x)}]
+  set y_low [expr {min($y_low, $y)}]
+  set y_high [expr {max($y_high, $y)}]
+}
+lappend runs $run
+
 set branch_count 0
-for { set first 0 } { $first < [llength $leaves] } { incr first 16 } {
-  set members [lrange $leaves $first [expr {$first + 15}]]
+foreach members $runs {
   set name scan_enable_branch_$branch_count
   incr branch_count
   set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] $name]
