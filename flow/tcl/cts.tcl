@@ -529,9 +529,56 @@ proc pin_arrival { term } {
   return [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] arrival_max_rise]
 }
 
+# Clock buffers keep 3 um apart. The top's delay chains stood beside the
+# clock port and the partitions' wires shared their buffer points, and two
+# clusters of clock buffers set the top's static drop at 1.49% (R10). A
+# buffer goes to the nearest point of rings 3 um apart around its place
+# that keeps the distance, off the partitions and the die edge.
+set clock_points {}
+proc spread_point { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  for { set ring 0 } { $ring <= 7 } { incr ring } {
+    set steps [expr {$ring == 0 ? 1 : 8 * $ring}]
+    for { set step 0 } { $step < $steps } { incr step } {
+      set angle [expr {2 * 3.14159265 * $step / $steps}]
+      set point_x [expr {$x + 3.0 * $ring * cos($angle)}]
+      set point_y [expr {$y + 3.0 * $ring * sin($angle)}]
+      if { $point_x < 1.0 || $point_y < 1.0 || $point_x > $width - 1.0 || $point_y > $height - 1.0 } { continue }
+      set free 1
+      foreach inst [$block getInsts] {
+        if { ![[$inst getMaster] isBlock] } { continue }
+        set box [$inst getBBox]
+        if { $point_x > [$box xMin] / double($dbu) - 1.0 && $point_x < [$box xMax] / double($dbu) + 1.0 \
+               && $point_y > [$box yMin] / double($dbu) - 1.0 && $point_y < [$box yMax] / double($dbu) + 1.0 } {
+          set free 0
+          break
+        }
+      }
+      if { !$free } { continue }
+      foreach other $::clock_points {
+        if { hypot([lindex $other 0] - $point_x, [lindex $other 1] - $point_y) < 3.0 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        lappend ::clock_points [list $point_x $point_y]
+        return [list $point_x $point_y]
+      }
+    }
+  }
+  lappend ::clock_points [list $x $y]
+  return [list $x $y]
+}
+
 set clock_buffer_count 0
 proc clock_buffer { master input_net x y } {
   set block [ord::get_db_block]
+  lassign [spread_point $x $y] x y
   set name clkbuf_[expr {$::level == "ccu_top" ? "top" : "port"}]_$::clock_buffer_count
   incr ::clock_buffer_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -879,7 +926,7 @@ if { $partition_clocks != {} } {
 # off the mean here moves to the leaf net of its own tree, driven within
 # 25 um of it, whose registers are clocked nearest the mean. Early ones
 # with no such leaf share a delay buffer ahead of their clock pins, one for
-# each leaf. A late one looks for a leaf up to 40 um away, and where its
+# each leaf. A late one looks for a leaf up to 60 um away, and where its
 # tree starts at a clock gate with no such leaf, the gate takes its clock
 # from one level up. Three rounds.
 
@@ -983,7 +1030,8 @@ for { set round 0 } { $round < 3 } { incr round } {
     lassign [term_center $term] x y
     set best {}
     set best_offset [expr {abs($offset) - 5.0}]
-    foreach reach [list $port_reach [expr {$offset > 0 ? 1.6 * $port_reach : $port_reach}]] {
+    foreach reach [list $port_reach [expr {$offset > 0 ? 1.6 * $port_reach : $port_reach}] \
+                     [expr {$offset > 0 ? 2.4 * $port_reach : $port_reach}]] {
       foreach leaf $leaf_list {
         lassign $leaf leaf_net leaf_root leaf_x leaf_y leaf_mean
         if { $leaf_net == $net || $leaf_root != $root } { continue }

@@ -118,6 +118,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# On the top, the registers that take a scan_in port straight through its
+# buffer missed hold by 4.2 ps at FF after routing (R10), the input's
+# minimum delay being zero at the tree's mean; they get the far groups'
+# margin.
+if { $level == "ccu_top" } {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if { ![string match scan_in* [$port getName]] } { continue }
+    set pending [list [$port getNet]]
+    while { $pending != {} } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [$net getITerms] {
+        if { [$term getIoType] != "INPUT" } { continue }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|HB)} $master] } {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif { [string match SDF* $master] } {
+          lappend extra_hold_pins [get_pins [$inst getName]/CLK]
+        }
+      }
+    }
+  }
+}
 puts "ROUTE $level: [llength $extra_hold_pins] clock pins with extra hold uncertainty in repair"
 if { $extra_hold_pins != {} } {
   set_clock_uncertainty -hold [expr {$level == "ccu_top" ? 33 : 28}] $extra_hold_pins

@@ -34,6 +34,100 @@ proc in_partition { x y } {
   return 0
 }
 
+# CORE STRAPS OVER PARTITIONS
+# The central partition's LEF gives its own shapes as obstructions, so
+# pdngen ran core M5 and M6 straps of the top over it wherever it leaves
+# those layers free, with stacks to them (R10: a VSS strap across it whose
+# stacks met a VDD feed bar, a short in LVS). Strap pieces over a partition
+# are cut at its edges (pieces under 1 um dropped), and a via over a
+# partition stays only where it stands on a supply pin of its own net.
+set pin_boxes [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach net_name {VDD VSS} {
+    foreach item [[$inst findITerm $net_name] getGeometries] {
+      lassign $item layer rect
+      if { [$layer getName] == "M6" } {
+        dict lappend pin_boxes $net_name [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+}
+set cut_straps 0
+set removed_vias 0
+# A strap that crosses two partitions is cut once for each.
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set before [expr {$cut_straps + $removed_vias}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set doomed {}
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          lassign [$box getViaXY] x y
+          if { ![in_partition $x $y] } { continue }
+          set on_pin 0
+          foreach pin [dict get $pin_boxes $net_name] {
+            lassign $pin x0 y0 x1 y1
+            if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } { set on_pin 1; break }
+          }
+          if { !$on_pin } { lappend doomed $box }
+          continue
+        }
+        # Patches that pdngen left beside those vias go with them.
+        if { [[$box getTechLayer] getName] in {M7 M8} } {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if { ![in_partition $x $y] } { continue }
+          set on_pin 0
+          foreach pin [dict get $pin_boxes $net_name] {
+            lassign $pin x0 y0 x1 y1
+            if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } { set on_pin 1; break }
+          }
+          if { !$on_pin } { lappend doomed $box }
+          continue
+        }
+        if { [[$box getTechLayer] getName] ni {M5 M6} } { continue }
+        foreach area $partitions {
+          # A strap whose centre line stays outside only grazes the edge.
+          set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if { [$box getDX] < [$box getDY] } {
+            if { $centre_x <= [$area xMin] || $centre_x >= [$area xMax] } { continue }
+            if { [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax] } { continue }
+          } else {
+            if { $centre_y <= [$area yMin] || $centre_y >= [$area yMax] } { continue }
+            if { [$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] } { continue }
+          }
+          set layer [$box getTechLayer]
+          set shape [$box getWireShapeType]
+          if { [$box getDX] < [$box getDY] } {
+            set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$area yMin]] \
+              [list [$box xMin] [$area yMax] [$box xMax] [$box yMax]]]
+          } else {
+            set pieces [list [list [$box xMin] [$box yMin] [$area xMin] [$box yMax]] \
+              [list [$area xMax] [$box yMin] [$box xMax] [$box yMax]]]
+          }
+          foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if { $x1 > $x0 && $y1 > $y0 && max($x1 - $x0, $y1 - $y0) >= 1000 } {
+              odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+            }
+          }
+          lappend doomed $box
+          incr cut_straps
+          break
+        }
+      }
+      foreach box $doomed {
+        incr removed_vias
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  if { $cut_straps + $removed_vias == $before } { break }
+}
+puts "PDN $level: $cut_straps core straps cut at partition edges, $removed_vias vias and patches over partitions off their pins removed"
+
 # Where a partition's own M6 wires lie next to a pin, pdngen trims the
 # stack and starts its splits off the free tracks (R08: 108 shapes at
 # quadrants 1 and 3 within spacing of a reserved track). Those splits are
