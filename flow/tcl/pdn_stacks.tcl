@@ -8,7 +8,11 @@
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set cut_rows {-120 -40 40 120}
-set column_half [expr {[lindex $cut_rows end] + [[$tech findLayer V6] getWidth] / 2}]
+# The technology gives V6 no width, so the cut's half width is set here; with
+# the layer's zero the pads stopped 16 nm short of the outer cuts (R10:
+# V6.AUX.1 and V7.AUX.1 markers at the columns' ends).
+set cut_half 16
+set column_half [expr {[lindex $cut_rows end] + $cut_half}]
 # The lower metal of each column follows the M6_M7 and M7_M8 via rules:
 # 11 nm past the cuts along the M7 track, none across it.
 set column67 [odb::dbVia_create $block stack_V6_column]
@@ -18,8 +22,8 @@ set column78 [odb::dbVia_create $block stack_V7_column]
 odb::dbBox_create $column78 [$tech findLayer M7] -16 [expr {-$column_half - 11}] 16 [expr {$column_half + 11}]
 odb::dbBox_create $column78 [$tech findLayer M8] -27 -$column_half 27 $column_half
 foreach y $cut_rows {
-  odb::dbBox_create $column67 [$tech findLayer V6] -16 [expr {$y - 16}] 16 [expr {$y + 16}]
-  odb::dbBox_create $column78 [$tech findLayer V7] -16 [expr {$y - 16}] 16 [expr {$y + 16}]
+  odb::dbBox_create $column67 [$tech findLayer V6] -$cut_half [expr {$y - $cut_half}] $cut_half [expr {$y + $cut_half}]
+  odb::dbBox_create $column78 [$tech findLayer V7] -$cut_half [expr {$y - $cut_half}] $cut_half [expr {$y + $cut_half}]
 }
 set partitions {}
 foreach inst [$block getInsts] {
