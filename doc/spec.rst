@@ -1134,21 +1134,25 @@ points.
 
 The top's grid has M5 and M6 straps over its own rows, M8 straps in two
 sets placed in the gaps between the M6 strap pairs (one set also runs along
-each port strip), M9 straps 3.2 um wide over the whole die, and M8 straps
-over the partitions between their M6 pin pairs. The M7 reservation limits
-every supply stack through M7 to cuts on free tracks: a stack from M5 to M8
-is a single column of six cuts, and a stack from a partition's M6 pin to M9
-has sixteen columns of three V6 and three V7 cuts, one column on every
-third track under the strap. Sign-off feeds each partition's current into
-the middle of each of its M6 supply pins, so the top's M9 pairs pass within
-2.1 um of the middle of every partition.
+each port strip) and M9 straps 3.2 um wide over the whole die. The M7
+reservation limits every supply stack through M7 to cuts on free tracks: a
+stack from M5 to M8 is a single column of six cuts, and a stack from a
+partition's M6 pin has a column of four V6 and four V7 cuts on every third
+track.
 
-That feed sets the top's drop. Each pin's current leaves through the few
-stacks next to its middle, over an M6 pin of 1.3 ohm per um, so the drop
-follows the current per pin. The top's grid alone does not bring it under
-the top's 1.0% (see the run records). Meeting it takes more current paths
-per partition: twice as many M6 pin pairs in the partition grids would
-halve the current per pin.
+Sign-off feeds each partition's current into the middle of each of its M6
+supply pins, and an M6 pin is 1.3 ohm per um, so the drop at the top is set
+by the path from that point to the mesh. With stacks only under the M9
+strap beside each middle, the current ran along the pin to one side, and
+the top's drop was 2.2% (run R09). Over each partition pin the top now lays
+an M8 bar of the layer's maximum width (2.0 um), widened away from the other
+net's pin and joined to every M9 strap of its net, and puts stacks to the
+bar on the free tracks within 2 um of the middle, on both sides of it. The
+V7 cuts of each column continue along its track over the bar. Only one free
+M7 track per partition is taken beyond those that the M9 stacks already
+held. Our own estimate of this grid (OpenROAD's grid analysis with sign-off's
+layer resistances, the partitions' powers and the bump array) reads 0.94% on
+VDD and 0.78% on VSS, against 2.27% and 2.10% for the grid of R09.
 
 Timing plan
 ===========
@@ -1305,6 +1309,18 @@ the top's flops at SS. Flat timing across the hierarchy is checked by
 a script of our own, because the hierarchical sign-off times the top with the
 partitions' Liberty views and leaves their inner paths out.
 
+Sign-off holds every register on a port path within 50 ps of the mean
+arrival over all registers of its level. Once the tree is built, each level
+moves a port register more than 30 ps off that mean (on the placement
+estimate) to a leaf of its own tree, within 25 um (up to 60 um for a late one),
+whose registers are clocked nearer the mean. Early port registers with no
+such leaf share a delay buffer ahead of their clock pins, and a late gated
+tree with none takes its gate's clock one level up.
+
+A partition's timing view gives its hold checks without the 5% derate on its
+own tree, which flat timing applies, so the top repairs hold with 20 ps more
+uncertainty at the partitions' clock pins.
+
 Vt plan
 =======
 
@@ -1340,50 +1356,30 @@ Every level must have a kit within 20 µm of every cell, measured straight
 between cell centres to every cell of the kit, at no more than 4% of the
 level's cell area.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 12 12
+Every level uses the same kit, each function in its smallest cell, to keep
+the top's kits under 4% of its cell area: SDFHx1, NAND2xp5, NOR2xp33, INVx1,
+AOI22xp5, OAI22xp5, XOR2xp5, AO22x1 and TIELOx1, 1.006 µm² in all.
 
-   * - Kit
-     - Cells
-     - Area (µm²)
-     - Reach (µm)
-   * - partition
-     - SDFHx1, NAND2x1, NOR2x1, INVx1, AOI22x1, OAI22x1, XOR2x1, AO22x1,
-       TIELOx1
-     - 1.225
-     - 18.1
-   * - top
-     - SDFHx1, NAND2xp33, NOR2xp33, INVx1, AOI22xp33, OAI22xp33, XOR2xp5,
-       AO22x1, TIELOx1
-     - 1.006
-     - 18.5
+- Kits stand on points of a 5.5 µm grid, and a point that falls on a macro
+  moves just outside its nearest edge. After placement and repair, the cells
+  are counted in 2 µm squares, and kit points are chosen until every
+  occupied square has one within the level's reach: 17 µm in the partitions
+  and 16 µm at the top. The rest of the 20 µm limit covers the kit's own
+  span and legalization.
+- A kit's flop goes into the chain behind the nearest chained flop. At the
+  top the port strips hold no chained flop, so a strip's kits chain behind
+  one another.
+- Kit cells are fixed once legalized. Left movable, later legalizations
+  spread a top kit's members over 18 µm (run R09).
+- The top runs the kit step again after its clock tree, whose buffers stand
+  along channel stretches that held no cell at placement. The new kits'
+  flops clock from the nearest ungated leaf.
 
-The reach is 20 µm less half the span of the kit's cell centres in one row.
-The partitions use x1 gates because revision B's change 1 lands on a
-critical path in the central partition.
-
-- Partitions: a square grid of at most 22 µm, which leaves no point more than
-  15.6 µm from a grid point. Grid points with no cell within reach get no kit,
-  and a kit that falls on a macro moves to the nearest free site at its edge.
-  A quadrant needs at most 8 x 4 = 32 kits (39.2 µm², 1.2% of 3,220 µm²) and
-  the central partition at most 11 x 6 = 66 kits (80.8 µm², 3.0% of
-  2,730 µm²).
-- Top: the 4% bound is tight here, so kits follow the shape of the placeable
-  area. Each port strip has a line of 10 kits (five per quadrant, 33.4 µm
-  apart), each horizontal channel a line of 10 (34.4 µm apart) and each side
-  strip a grid of 2 x 5. Every kit has its flop, so revision B can take a
-  new register anywhere; a port-strip kit's flop is chained behind the
-  strip's previous kit and clocked over a buffered path of its own (see
-  Clock tree). The routed top has 60 kits, 60.5 µm², 2.97% of its cell
-  area, from the spare-cell script.
-
-Kits are placed at fixed, site-aligned points before the standard cells, so
-legalization does not move them. Because ASAP7 cell pins are on M1 and
+Because ASAP7 cell pins are on M1 and
 revision B may not touch any layer below M2, every spare pin is brought up
 through V1 to an M2 stub in the base, and each input tie runs through M2 so
 that it can be cut there. A script of our own measures distance and area on
-every level's placed database.
+every level's placed and final databases.
 
 Revision B
 ----------

@@ -535,6 +535,14 @@ proc pin_arrival { term } {
 # buffer goes to the nearest point of rings 3 um apart around its place
 # that keeps the distance, off the partitions and the die edge.
 set clock_points {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
 proc spread_point { x y } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -549,11 +557,9 @@ proc spread_point { x y } {
       set point_y [expr {$y + 3.0 * $ring * sin($angle)}]
       if { $point_x < 1.0 || $point_y < 1.0 || $point_x > $width - 1.0 || $point_y > $height - 1.0 } { continue }
       set free 1
-      foreach inst [$block getInsts] {
-        if { ![[$inst getMaster] isBlock] } { continue }
-        set box [$inst getBBox]
-        if { $point_x > [$box xMin] / double($dbu) - 1.0 && $point_x < [$box xMax] / double($dbu) + 1.0 \
-               && $point_y > [$box yMin] / double($dbu) - 1.0 && $point_y < [$box yMax] / double($dbu) + 1.0 } {
+      foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if { $point_x > $x0 - 1.0 && $point_x < $x1 + 1.0 && $point_y > $y0 - 1.0 && $point_y < $y1 + 1.0 } {
           set free 0
           break
         }
