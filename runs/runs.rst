@@ -179,6 +179,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 1 short (router); 1 deck marker in the 303 of 1,512 windows
      - 2,338
      - n/a
+   * - R10
+     - 6e69545
+     - ccu_central
+     - GDS, whole sign-off run (OPEN)
+     - +8.0
+     - 0.0
+     - +10.8
+     - 0
+     - 0 (router); deck clean in the windows it ran on
+     - 5,099
+     - 56.0%
+   * - R10
+     - 6e69545
+     - ccu_top
+     - GDS, whole sign-off run, not recorded (FAIL)
+     - +6.4
+     - 0.0
+     - -4.2 (1 endpoint; +2.8 at SS)
+     - 273 (first route, one scan-enable net over a quadrant)
+     - 0 (router); 6,032 V6.AUX.1 and 11,596 V7.AUX.1 markers in the 303 of 1,512 windows; a VDD to VSS short
+     - 2,435
+     - 78.4%
 
 Records:
 
@@ -212,3 +234,8 @@ Records:
   three-cut stack columns, the central partition's LEF from its own shapes,
   the top's tree wire repair after the far registers, targeted hold
   uncertainty, and the top's whole sign-off run, with the layout picture.
+- ``r10_third_round.rst``: the port-register step in the tree, a slew margin
+  at every level, the top's M8 feed bars over the partitions' pins, kits
+  fixed and added after the top's tree, the central partition's third pass
+  and whole sign-off run, and the top's unrecorded run with the grid faults
+  it showed.
