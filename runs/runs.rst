@@ -201,6 +201,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router); 6,032 V6.AUX.1 and 11,596 V7.AUX.1 markers in the 303 of 1,512 windows; a VDD to VSS short
      - 2,435
      - 78.4%
+   * - R11
+     - 3682586
+     - ccu_top
+     - GDS, whole sign-off run (OPEN)
+     - +9.0
+     - 0.0
+     - +4.7 at FF; -4.8 at SS (2 endpoints)
+     - 0
+     - 0 (router); deck clean in the windows it ran on
+     - 2,420
+     - 78.4%
 
 Records:
 
@@ -239,3 +250,7 @@ Records:
   fixed and added after the top's tree, the central partition's third pass
   and whole sign-off run, and the top's unrecorded run with the grid faults
   it showed.
+- ``r11_top_fourth_pass.rst``: core straps cut at the partitions' edges,
+  column pads that cover their cuts, clock buffers kept apart, and the
+  top's whole sign-off run (OPEN), with the layout picture; the quadrant's
+  third pass.
