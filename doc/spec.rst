@@ -1152,7 +1152,11 @@ V7 cuts of each column continue along its track over the bar. Only one free
 M7 track per partition is taken beyond those that the M9 stacks already
 held. Our own estimate of this grid (OpenROAD's grid analysis with sign-off's
 layer resistances, the partitions' powers and the bump array) reads 0.94% on
-VDD and 0.78% on VSS, against 2.27% and 2.10% for the grid of R09.
+VDD and 0.78% on VSS, against 2.27% and 2.10% for the grid of R09, and
+sign-off reads 0.90% and 0.78% on the routed top of run R11. Core M5 and M6
+straps that pdngen would run over the central partition, whose LEF leaves
+those layers partly free, are cut at its edges with their stacks, so that
+no top supply shape lies over a partition except on its own pins.
 
 Timing plan
 ===========
