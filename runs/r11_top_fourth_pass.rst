@@ -5,7 +5,7 @@ R11: the top's fourth pass
 This run takes the top from its power grid to GDS and a whole sign-off run,
 with the fixes to the grid and the clock that R10's unrecorded run called
 for, on the same partition views as R10 (the partitions' R08 databases).
-The scripts are those of commit 3682586; the floorplan is R10's. The
+The scripts are those of commit d866c3e (3682586 only caches the macro outlines that the clock-buffer spacing reads); the floorplan is R10's. The
 quadrant's third pass ran beside it and is recorded here too.
 
 Changes from R10

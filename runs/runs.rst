@@ -202,7 +202,7 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 2,435
      - 78.4%
    * - R11
-     - 3682586
+     - d866c3e
      - ccu_top
      - GDS, whole sign-off run (OPEN)
      - +9.0

@@ -27,7 +27,7 @@ come from runs R08, R10 and R11 (`runs/r08_partitions_second_pass.rst`, `runs/r1
   those of 97507e5, ECO, final stage, views, GDS and sign-off with those of 05875b2. A third pass of the quadrant (R10, scripts of 6e69545) was routed; its whole sign-off run, not recorded, also ends SIGNOFF PASS (port-register skew 41.1 ps; see `runs/r11_top_fourth_pass.rst`).
 - ccu_central: R10, placement of R08 (fbbe646), tree to GDS and sign-off with the scripts of
   6e69545.
-- ccu_top: R11, power grid to GDS with the scripts of 3682586 on the floorplan of R10 (6e69545),
+- ccu_top: R11, power grid to GDS with the scripts of d866c3e on the floorplan of R10 (6e69545),
   on the partitions' R08 views; its sign-off run read those views in a work tree of that commit.
 
 | target | specification | measured | run |
