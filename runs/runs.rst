@@ -212,6 +212,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router); deck clean in the windows it ran on
      - 2,420
      - 78.4%
+   * - R12
+     - 0a0b4f2
+     - ccu_quadrant
+     - GDS, SIGNOFF PASS
+     - +9.8
+     - 0.0
+     - +12.1 (FF)
+     - not noted
+     - 0 (47 of 231 windows)
+     - 7,564.5
+     - n/a
+   * - R12
+     - 0a0b4f2
+     - ccu_central
+     - detailed routing (not finished)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -254,3 +276,7 @@ Records:
   column pads that cover their cuts, clock buffers kept apart, and the
   top's whole sign-off run (OPEN), with the layout picture; the quadrant's
   third pass.
+- ``r12_rebuild_from_empty.rst``: ``make signoff`` started from an empty
+  build folder; the quadrant rebuilt to GDS and SIGNOFF PASS, the central
+  partition still in detailed routing and the top not started when the
+  record was written.

@@ -23,18 +23,18 @@ ccu_quadrant,bench_refill_lines_per_cycle,0.679
 ccu_quadrant,bench_uniform_hit_latency_cycles,6
 ccu_quadrant,bench_workload_window_end_ns,5061
 ccu_quadrant,bench_workload_window_start_ns,3061
-ccu_quadrant,cell_area_um2,7547.99
+ccu_quadrant,cell_area_um2,7564.48
 ccu_quadrant,core_area_um2,19959.4
 ccu_quadrant,die_area_um2,20612.6
 ccu_quadrant,excepted_endpoints,0
 ccu_quadrant,exceptions,2
-ccu_quadrant,hold_slack_ns,0.0143
+ccu_quadrant,hold_slack_ns,0.012141
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,39.1686
-ccu_quadrant,setup_slack_ns,0.014204
+ccu_quadrant,power_mw,39.1725
+ccu_quadrant,setup_slack_ns,0.009817
 ccu_quadrant,synth_cells,40821
 ccu_quadrant,timed_endpoints,32224
-ccu_quadrant,wire_length_um,473423
+ccu_quadrant,wire_length_um,473774
 ccu_top,bench_cycles,5090
 ccu_top,bench_operand_bytes_per_cycle,512
 ccu_top,bench_refill_lines_per_cycle,0.679

@@ -101,8 +101,11 @@ Open (each with its figure in `signoff/pending`):
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
   bank; the interface sets no bound, and the central partition bounds the wait to two batches.
-- `make signoff` has been run in parts only (each stage, each sign-off run and each check), not
-  end to end from an empty build folder.
+- `make signoff` has been run in parts only. Its first start from an empty build folder (R12, commit
+  0a0b4f2, `runs/r12_rebuild_from_empty.rst`) rebuilt the quadrant to GDS and SIGNOFF PASS (setup
+  +9.8 ps at SS, hold +12.1 ps at FF, port-register skew 43.6 ps); the central partition was still in
+  detailed routing and the top had not started when it was recorded. The whole run needs about
+  seven hours.
 
 ### RTL freeze
 
