@@ -928,13 +928,16 @@ if { $partition_clocks != {} } {
 # Sign-off holds every register on a port path within 50 ps of the mean
 # arrival over all registers, and the tree builder balances only the tree
 # as a whole: the central partition's port registers spread from 57 ps
-# before that mean to 67 ps after it (R08). A port register more than 30 ps
+# before that mean to 67 ps after it (R08). A port register more than 20 ps
 # off the mean here moves to the leaf net of its own tree, driven within
 # 25 um of it, whose registers are clocked nearest the mean. Early ones
 # with no such leaf share a delay buffer ahead of their clock pins, one for
-# each leaf. A late one looks for a leaf up to 60 um away, and where its
-# tree starts at a clock gate with no such leaf, the gate takes its clock
-# from one level up. Three rounds.
+# each leaf. A late one looks for a leaf up to 60 um away. Failing that it
+# takes its own leaf buffer's input net, one buffer earlier, and where its
+# tree starts at a clock gate the gate takes its clock from one level up.
+# Three rounds of changes, then one that only measures. With a 30 ps window
+# and no step above the leaf buffer, one register was 75 ps late after
+# routing (R10), the estimate having read 50 ps or less.
 
 # The registers on port paths: forward from the inputs and back from the
 # outputs through logic, stopping at registers, clock gates and macros.
@@ -990,11 +993,46 @@ proc port_registers {} {
   }
   return [dict keys $registers]
 }
+
+# LOADED CLOCK NETS
+# Registers moved onto a leaf lengthen its wire: leaves loaded by this step
+# reached 62.6 ps of clock slew at TT after routing (R10), against 60 ps.
+# A leaf takes at most three moved registers, and a net that this step
+# loaded gets a larger driver while its slowest clock pin is above 45 ps on
+# the slow corner's estimate.
+proc clock_pin_slew { net } {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if { [$term getIoType] != "INPUT" } { continue }
+    set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+proc upsize_loaded_drivers { nets } {
+  set upsized 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    set inst [$driver getInst]
+    while { [clock_pin_slew $net] > 45.0 } {
+      set next [dict get {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L {}} [[$inst getMaster] getName]]
+      if { $next == {} } { break }
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr upsized
+    }
+  }
+  return $upsized
+}
+
 set port_registers [port_registers]
 set port_registers [lsort -unique $port_registers]
-set port_window 30.0
+set port_window 20.0
 set port_reach [expr {25 * $dbu}]
-for { set round 0 } { $round < 3 } { incr round } {
+set leaf_moves [dict create]
+set loaded_nets [dict create]
+for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set sum 0.0
   set count 0
@@ -1014,13 +1052,16 @@ for { set round 0 } { $round < 3 } { incr round } {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } { continue }
+    if { [dict exists $leaf_moves $name] && [dict get $leaf_moves $name] >= 3 } { continue }
     lassign [term_center $driver] x y
     set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     lappend leaf_list [list $net [[tree_root $net] getName] $x $y $leaf_mean [llength $arrivals]]
   }
   set moved 0
   set delayed 0
+  set raised 0
   set outside 0
+  set over_limit 0
   set worst 0.0
   set early [dict create]
   set late_gates [dict create]
@@ -1029,8 +1070,15 @@ for { set round 0 } { $round < 3 } { incr round } {
     set arrival [pin_arrival $term]
     set offset [expr {$arrival - $mean}]
     set worst [expr {max($worst, abs($offset))}]
+    if { abs($offset) > 50.0 } { incr over_limit }
     if { abs($offset) <= $port_window } { continue }
     incr outside
+    if { $round == 3 } {
+      if { abs($offset) > 30.0 } {
+        puts [format "CTS %s: port register %s %.1f ps off the mean after the last round" $level [$inst getName] $offset]
+      }
+      continue
+    }
     set net [$term getNet]
     set root [[tree_root $net] getName]
     lassign [term_center $term] x y
@@ -1041,6 +1089,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       foreach leaf $leaf_list {
         lassign $leaf leaf_net leaf_root leaf_x leaf_y leaf_mean
         if { $leaf_net == $net || $leaf_root != $root } { continue }
+        if { [dict exists $leaf_moves [$leaf_net getName]] && [dict get $leaf_moves [$leaf_net getName]] >= 3 } { continue }
         if { abs($x - $leaf_x) + abs($y - $leaf_y) > $reach } { continue }
         if { abs($leaf_mean - $mean) < $best_offset } {
           set best $leaf_net
@@ -1049,18 +1098,49 @@ for { set round 0 } { $round < 3 } { incr round } {
       }
       if { $best != {} } { break }
     }
+    set driver [$net getFirstOutput]
+    set parent {}
+    if { $offset > 0 && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set parent_pin [[$driver getInst] findITerm A]
+      if { abs([pin_arrival $parent_pin] - $mean) < abs($offset) - 5.0 } {
+        set parent [$parent_pin getNet]
+      }
+    }
     if { $best != {} && [llength [$net getITerms]] > 2 } {
       $term disconnect
       $term connect $best
+      dict incr leaf_moves [$best getName]
+      dict set loaded_nets [$best getName] 1
       incr moved
     } elseif { $offset < 0 } {
       dict lappend early [$net getName] $term
+    } elseif { $parent != {} && [llength [$net getITerms]] > 2 } {
+      $term disconnect
+      $term connect $parent
+      dict set loaded_nets [$parent getName] 1
+      incr raised
     } elseif { [[tree_root $net] getFirstOutput] != "NULL" && $round < 2 } {
       dict set late_gates [[[tree_root $net] getFirstOutput] getInst] 1
     } elseif { $round == 2 } {
-      puts [format "CTS %s: port register %s %.1f ps after the mean, no earlier leaf of its tree within reach" \
+      puts [format "CTS %s: port register %s %.1f ps after the mean, no earlier clock net within reach" \
         $level [$inst getName] $offset]
     }
+  }
+  if { $round == 3 } {
+    set worst_slew 0.0
+    set slew_pin {}
+    foreach register [$block getInsts] {
+      if { ![string match SDF* [[$register getMaster] getName]] } { continue }
+      set slew [get_property [get_pins [$register getName]/CLK] slew_max]
+      if { $slew > $worst_slew } {
+        set worst_slew $slew
+        set slew_pin [$register getName]/CLK
+      }
+    }
+    puts [format "CTS %s: worst register clock slew %.1f ps on the estimate (%s)" $level $worst_slew $slew_pin]
+    puts [format "CTS %s: port registers measured, %d of %d more than %.0f ps off the mean of %.1f ps, %d more than 50 ps (worst %.1f ps)" \
+      $level $outside [llength $port_registers] $port_window $mean $over_limit $worst]
+    break
   }
 
   # A late gated tree with no earlier leaf takes its gate's clock one
@@ -1093,12 +1173,16 @@ for { set round 0 } { $round < 3 } { incr round } {
       $term disconnect
       $term connect [[$buffer findITerm Y] getNet]
     }
+    dict set loaded_nets [[[$buffer findITerm Y] getNet] getName] 1
     incr delayed [llength $terms]
   }
-  puts [format "CTS %s: port registers round %d, %d of %d more than %.0f ps off the mean of %.1f ps (worst %.1f ps), %d moved to another leaf, %d delayed in %d groups, %d gates lifted" \
-    $level $round $outside [llength $port_registers] $port_window $mean $worst $moved $delayed [dict size $early] $lifted]
-  if { $moved + $delayed + $lifted == 0 } { break }
   detailed_placement
+  estimate_parasitics -placement
+  set upsized [upsize_loaded_drivers [lmap name [dict keys $loaded_nets] {$block findNet $name}]]
+  puts [format "CTS %s: port registers round %d, %d of %d more than %.0f ps off the mean of %.1f ps, %d more than 50 ps (worst %.1f ps), %d moved to another leaf, %d to their leaf's input net, %d delayed in %d groups, %d gates lifted, %d drivers upsized" \
+    $level $round $outside [llength $port_registers] $port_window $mean $over_limit $worst $moved $raised $delayed [dict size $early] $lifted $upsized]
+  if { $moved + $raised + $delayed + $lifted + $upsized == 0 } { break }
+  if { $upsized > 0 } { detailed_placement }
 }
 
 # KITS FOR THE TREE
@@ -1139,7 +1223,12 @@ report_clock_skew > $out/cts_tree_skew.rpt
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_hold 10
+# Hold gets its global-route margins here already. At global routing each
+# delay cell is rerouted at once, and there the central partition's repair
+# took 83 minutes (R08) and about two hours (R12).
+hold_uncertainty repair
+repair_hold [expr {$level == "ccu_top" ? 20 : 22}]
+hold_uncertainty sign-off
 detailed_placement
 check_placement -verbose
 global_connect

@@ -93,73 +93,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/grt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Routed hold came out 14 ps below this stage's estimate in the quadrant
-# (R05), and flat timing reads hold inside a partition up to 6 ps worse
-# than the partition alone does. The margins cover those gaps. Two kinds of
-# endpoint lost more and get extra hold uncertainty while hold is repaired:
-# the SRAM inputs, whose delay cells crowd at the macro pins and moved in
-# legalization (a quadrant data macro input went from 22 ps here to 7.8 ps
-# after it and -5.1 ps routed, R08), and on the top the registers clocked
-# from a far group, whose clock runs over long channel wires that moved up
-# to 39 ps from the estimate (R07). A 40 ps margin over the whole top would
-# have touched some 3,000 endpoints.
-set extra_hold_pins {}
-set partition_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if { $level != "ccu_top" && [$master isBlock] } {
-    lappend extra_hold_pins [get_pins [$inst getName]/clk]
-  } elseif { $level == "ccu_top" && [$master isBlock] } {
-    lappend partition_clock_pins [get_pins [$inst getName]/clk]
-  } elseif { $level == "ccu_top" && [string match SDF* [$master getName]] } {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if { $driver != "NULL" && [string match clkbuf_far_group_* [[$driver getInst] getName]] } {
-      lappend extra_hold_pins [get_pins [$inst getName]/CLK]
-    }
-  }
-}
-# On the top, the registers that take a scan_in port straight through its
-# buffer missed hold by 4.2 ps at FF after routing (R10), the input's
-# minimum delay being zero at the tree's mean; they get the far groups'
-# margin.
-if { $level == "ccu_top" } {
-  foreach port [[ord::get_db_block] getBTerms] {
-    if { ![string match scan_in* [$port getName]] } { continue }
-    set pending [list [$port getNet]]
-    while { $pending != {} } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach term [$net getITerms] {
-        if { [$term getIoType] != "INPUT" } { continue }
-        set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if { [regexp {^(BUF|HB)} $master] } {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif { [string match SDF* $master] } {
-          lappend extra_hold_pins [get_pins [$inst getName]/CLK]
-        }
-      }
-    }
-  }
-}
-puts "ROUTE $level: [llength $extra_hold_pins] clock pins with extra hold uncertainty in repair"
-if { $extra_hold_pins != {} } {
-  set_clock_uncertainty -hold [expr {$level == "ccu_top" ? 33 : 28}] $extra_hold_pins
-}
-# A partition's timing view gives its hold checks without the 5% derate on
-# its own tree, which flat timing applies: inputs of quadrant 0 read 15 ps
-# worse at SS in flat timing than in the top's own run (R09). The partitions'
-# clock pins take 20 ps more while the top repairs hold.
-if { $partition_clock_pins != {} } {
-  set_clock_uncertainty -hold 28 $partition_clock_pins
-}
+# The tree stage put in most of the delay cells on the placement estimate
+# with the same margins, so this repair adds few cells and few reroutes.
+hold_uncertainty repair
 repair_hold [expr {$level == "ccu_top" ? 20 : 22}]
-if { $extra_hold_pins != {} } {
-  set_clock_uncertainty -hold 8 $extra_hold_pins
-}
-if { $partition_clock_pins != {} } {
-  set_clock_uncertainty -hold 8 $partition_clock_pins
-}
+hold_uncertainty sign-off
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_timing.rpt
