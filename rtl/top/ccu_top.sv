@@ -374,13 +374,16 @@ module ccu_top
     .out_bits ({hold_ack_seen[4], pre_credit})
   );
 
+  // The L1 has two banks, so the central partition ties fill_req_id[1] low
+  // and its timing view gives that pin no arc. A register behind it would be
+  // untimed, so the high bit is a constant here.
   ccu_top_link #(
     .WIDTH (37)
   ) u_fill_request_link (
     .clk       (clk),
     .rst_n     (top_rst_n),
     .in_valid  (central_fill_req_valid),
-    .in_data   ({central_fill_req_id, central_fill_req_line}),
+    .in_data   ({1'b0, central_fill_req_id[0], central_fill_req_line}),
     .out_valid (fill_request_valid),
     .out_data  ({fill_request_id, fill_request_line})
   );
