@@ -928,15 +928,18 @@ if { $partition_clocks != {} } {
 # Sign-off holds every register on a port path within 50 ps of the mean
 # arrival over all registers, and the tree builder balances only the tree
 # as a whole: the central partition's port registers spread from 57 ps
-# before that mean to 67 ps after it (R08). A port register more than 20 ps
+# before that mean to 67 ps after it (R08). A port register more than 30 ps
 # off the mean here moves to the leaf net of its own tree, driven within
 # 25 um of it, whose registers are clocked nearest the mean. Early ones
 # with no such leaf share a delay buffer ahead of their clock pins, one for
-# each leaf. A late one looks for a leaf up to 60 um away. Failing that it
-# takes its own leaf buffer's input net, one buffer earlier, and where its
+# each leaf. A late one looks for a leaf up to 60 um away, and where its
 # tree starts at a clock gate the gate takes its clock from one level up.
-# Three rounds of changes, then one that only measures. With a 30 ps window
-# and no step above the leaf buffer, one register was 75 ps late after
+# From the second round a late one with neither takes its own leaf buffer's
+# input net, one buffer earlier, one register on each such net: with that
+# step open to every register from the first round and a 20 ps window, the
+# quadrant's upper tree nets took 64 registers and the port registers
+# spread to 70 ps. Three rounds of changes, then one that only measures.
+# Without the step above the leaf buffer one register was 75 ps late after
 # routing (R10), the estimate having read 50 ps or less.
 
 # The registers on port paths: forward from the inputs and back from the
@@ -1028,7 +1031,12 @@ proc upsize_loaded_drivers { nets } {
 
 set port_registers [port_registers]
 set port_registers [lsort -unique $port_registers]
-set port_window 20.0
+# In the central partition the routed mean came out 32 ps before this
+# estimate's while its latest port register kept its estimated arrival
+# (R10), so late registers there are taken from 15 ps.
+set port_window 30.0
+set late_window [expr {$level == "ccu_central" ? 15.0 : $port_window}]
+set raised_nets [dict create]
 set port_reach [expr {25 * $dbu}]
 set leaf_moves [dict create]
 set loaded_nets [dict create]
@@ -1071,7 +1079,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     set offset [expr {$arrival - $mean}]
     set worst [expr {max($worst, abs($offset))}]
     if { abs($offset) > 50.0 } { incr over_limit }
-    if { abs($offset) <= $port_window } { continue }
+    if { $offset >= -$port_window && $offset <= $late_window } { continue }
     incr outside
     if { $round == 3 } {
       if { abs($offset) > 30.0 } {
@@ -1100,9 +1108,9 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
     set driver [$net getFirstOutput]
     set parent {}
-    if { $offset > 0 && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    if { $offset > 0 && $round > 0 && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
       set parent_pin [[$driver getInst] findITerm A]
-      if { abs([pin_arrival $parent_pin] - $mean) < abs($offset) - 5.0 } {
+      if { ![dict exists $raised_nets [[$parent_pin getNet] getName]] && abs([pin_arrival $parent_pin] - $mean) < abs($offset) - 5.0 } {
         set parent [$parent_pin getNet]
       }
     }
@@ -1118,6 +1126,7 @@ for { set round 0 } { $round < 4 } { incr round } {
       $term disconnect
       $term connect $parent
       dict set loaded_nets [$parent getName] 1
+      dict set raised_nets [$parent getName] 1
       incr raised
     } elseif { [[tree_root $net] getFirstOutput] != "NULL" && $round < 2 } {
       dict set late_gates [[[tree_root $net] getFirstOutput] getInst] 1
@@ -1138,7 +1147,7 @@ for { set round 0 } { $round < 4 } { incr round } {
       }
     }
     puts [format "CTS %s: worst register clock slew %.1f ps on the estimate (%s)" $level $worst_slew $slew_pin]
-    puts [format "CTS %s: port registers measured, %d of %d more than %.0f ps off the mean of %.1f ps, %d more than 50 ps (worst %.1f ps)" \
+    puts [format "CTS %s: port registers measured, %d of %d outside the window (%.0f ps) around the mean of %.1f ps, %d more than 50 ps (worst %.1f ps)" \
       $level $outside [llength $port_registers] $port_window $mean $over_limit $worst]
     break
   }
@@ -1179,7 +1188,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   detailed_placement
   estimate_parasitics -placement
   set upsized [upsize_loaded_drivers [lmap name [dict keys $loaded_nets] {$block findNet $name}]]
-  puts [format "CTS %s: port registers round %d, %d of %d more than %.0f ps off the mean of %.1f ps, %d more than 50 ps (worst %.1f ps), %d moved to another leaf, %d to their leaf's input net, %d delayed in %d groups, %d gates lifted, %d drivers upsized" \
+  puts [format "CTS %s: port registers round %d, %d of %d outside the window (%.0f ps) around the mean of %.1f ps, %d more than 50 ps (worst %.1f ps), %d moved to another leaf, %d to their leaf's input net, %d delayed in %d groups, %d gates lifted, %d drivers upsized" \
     $level $round $outside [llength $port_registers] $port_window $mean $over_limit $worst $moved $raised $delayed [dict size $early] $lifted $upsized]
   if { $moved + $raised + $delayed + $lifted + $upsized == 0 } { break }
   if { $upsized > 0 } { detailed_placement }
