@@ -124,7 +124,7 @@ $(eval $(call STAMP,$(1),route,$(FLOW_OUT)/$(1)/grt.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),detail_route,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/eco.tcl))
+$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/eco.tcl))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 

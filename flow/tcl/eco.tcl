@@ -1,5 +1,6 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
+source flow/tcl/port_registers.tcl
 set ::clock_tree_built 1
 
 # EXTRACTION APART
@@ -54,6 +55,17 @@ proc routed_misses { label } {
   set slow_clocks [slow_clock_nets]
   puts "CLOCK $::level eco $label: [llength $slow_clocks] leaf nets with a sink slew over $::clock_slew_limit ps at the slow corner"
   set misses [expr {$misses + [llength $slow_clocks]}]
+  set late 0
+  set early 0
+  set worst 0.0
+  foreach {inst offset} [port_register_offsets] {
+    if { $offset > $::port_late_limit } { incr late }
+    if { $offset < -$::port_late_limit } { incr early }
+    if { abs($offset) > abs($worst) } { set worst $offset }
+  }
+  puts [format "CLOCK %s eco %s: %d port registers more than %.0f ps after the mean and %d before it (worst %.1f ps)" \
+    $::level $label $late $::port_late_limit $early $worst]
+  set misses [expr {$misses + $late}]
   set_case_analysis 0 [get_ports scan_enable]
   return $misses
 }
@@ -97,6 +109,81 @@ proc slow_clock_nets {} {
   return $found
 }
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 50 ps of the mean
+# arrival over all registers. The tree stage matches them on the placement
+# estimate, but in the central partition the routed mean came out 32 ps
+# earlier while the latest port registers kept their arrival (R10: 75 ps
+# late). Here a port register more than 40 ps after the mean on the
+# extracted layout gets the buffers of its clock path swapped to their SLVT
+# twins, from the leaf up, one more each round. A round that breaks hold is
+# taken back.
+set port_registers [lsort -unique [port_registers]]
+set port_late_limit 40.0
+proc port_register_offsets {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if { abs($arrival) > 1e9 } { continue }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set offsets {}
+  foreach inst $::port_registers {
+    lappend offsets $inst [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+  }
+  return $offsets
+}
+proc hold_worst {} {
+  unset_case_analysis [get_ports scan_enable]
+  set worst [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+  set_case_analysis 0 [get_ports scan_enable]
+  return $worst
+}
+proc speed_late_port_registers {} {
+  set db [ord::get_db]
+  set hold_before [hold_worst]
+  for { set round 0 } { $round < 6 } { incr round } {
+    set late {}
+    foreach {inst offset} [port_register_offsets] {
+      if { $offset > $::port_late_limit } { lappend late $inst }
+    }
+    if { $late == {} } { break }
+    set swapped {}
+    foreach inst $late {
+      set term [$inst findITerm CLK]
+      while { 1 } {
+        set driver [[$term getNet] getFirstOutput]
+        if { $driver == "NULL" } { break }
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if { ![string match BUF* $master] } { break }
+        if { [string match *_ASAP7_75t_L $master] } {
+          $buffer swapMaster [$db findMaster [string range $master 0 end-1]SL]
+          lappend swapped [list $buffer $master]
+          break
+        }
+        set term [$buffer findITerm A]
+      }
+    }
+    if { $swapped == {} } { break }
+    set hold [hold_worst]
+    if { $hold < 0 && $hold < $hold_before } {
+      foreach entry $swapped {
+        lassign $entry buffer master
+        $buffer swapMaster [$db findMaster $master]
+      }
+      puts [format "ECO %s: clock round %d taken back, hold %.1f ps with its %d swaps" $::level $round $hold [llength $swapped]]
+      break
+    }
+    puts [format "ECO %s: clock round %d, %d port registers late, %d clock buffers to SLVT, hold %.1f ps" \
+      $::level $round [llength $late] [llength $swapped] $hold]
+  }
+}
+
 set misses [routed_misses before]
 if { $misses == 0 } {
   puts "ECO $level: routed timing and design rules met, no change"
@@ -122,6 +209,8 @@ if { $eco_mode == "swap" } {
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  speed_late_port_registers
+
   # repair_timing -sequence vt_swap ended in a segmentation fault here, so
   # the swap is made directly: every LVT cell on the data path to an
   # endpoint under 2 ps at the slow corner takes its SLVT twin, in rounds.
@@ -238,6 +327,7 @@ proc cell_masters {} {
   return $masters
 }
 
+speed_late_port_registers
 remove_fillers
 set before [net_signatures]
 set before_masters [cell_masters]
