@@ -211,6 +211,22 @@ if { $eco_mode == "swap" } {
   }
   speed_late_port_registers
 
+  # Leaf buffers whose sinks are over the clock slew limit take their SLVT
+  # twins: in the central partition eleven clock pins on leaves that the
+  # tree's port-register step loaded reached 62.6 ps at TT (R10).
+  set clock_swaps 0
+  unset_case_analysis [get_ports scan_enable]
+  foreach net [slow_clock_nets] {
+    set buffer [[$net getFirstOutput] getInst]
+    set master [[$buffer getMaster] getName]
+    if { [string match *_ASAP7_75t_L $master] } {
+      $buffer swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+      incr clock_swaps
+    }
+  }
+  set_case_analysis 0 [get_ports scan_enable]
+  puts "ECO $level: $clock_swaps leaf buffers of slow clock nets to SLVT, [llength [slow_clock_nets]] slow clock nets left"
+
   # repair_timing -sequence vt_swap ended in a segmentation fault here, so
   # the swap is made directly: every LVT cell on the data path to an
   # endpoint under 2 ps at the slow corner takes its SLVT twin, in rounds.
