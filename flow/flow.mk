@@ -112,7 +112,7 @@ $(eval $(call STAMP,$(1),place,$(FLOW_OUT)/$(1)/global.odb $(STAGE_COMMON) flow/
 $(FLOW_OUT)/$(1)/place.odb: $(FLOW_OUT)/$(1)/place.inputs
 	$$(call OPENROAD_STAGE,$(1),place)
 
-$(eval $(call STAMP,$(1),cts,$(FLOW_OUT)/$(1)/place.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/cts.tcl))
+$(eval $(call STAMP,$(1),cts,$(FLOW_OUT)/$(1)/place.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/cts.tcl))
 $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.inputs
 	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),cts)
 

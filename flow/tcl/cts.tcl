@@ -1,5 +1,6 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
+source flow/tcl/port_registers.tcl
 load_design $out/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -911,6 +912,57 @@ if { $partition_clocks != {} } {
     if { $short == 0 } { break }
     estimate_parasitics -placement
   }
+
+  # Spread over rings around the port, a chain's stages are slower than
+  # the one measured, and the far groups came out 107 to 170 ps late (R11).
+  # A partition or far group later than the registers by more than half a
+  # stage loses the first delay buffer of its own chain, one a pass.
+  proc trim_chain { head } {
+    set buffer [$head getInst]
+    if { [[$buffer getMaster] getName] != "BUFx4_ASAP7_75t_L" } { return $head }
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach term [$output_net getITerms] {
+      if { [$term getIoType] == "INPUT" } { lappend loads $term }
+    }
+    if { [llength $loads] != 1 } { return $head }
+    set head [lindex $loads 0]
+    $head disconnect
+    $head connect $input_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    return $head
+  }
+  for { set pass 0 } { $pass < 10 } { incr pass } {
+    set trimmed 0
+    foreach term $partition_clocks {
+      set name [[$term getInst] getName]
+      set insertion [partition_insertion [[[$term getInst] getMaster] getName]]
+      if { [pin_arrival $term] + $insertion - $registers > 0.5 * $stage_delay } {
+        set head [dict get $partition_heads $name]
+        set new_head [trim_chain $head]
+        if { $new_head != $head } {
+          dict set partition_heads $name $new_head
+          dict incr partition_pads $name -1
+          incr trimmed
+        }
+      }
+    }
+    set new_heads {}
+    foreach driver $group_drivers head $group_heads {
+      if { [group_arrival $driver] - $registers > 0.5 * $stage_delay } {
+        set new_head [trim_chain $head]
+        if { $new_head != $head } { incr trimmed }
+        set head $new_head
+      }
+      lappend new_heads $head
+    }
+    set group_heads $new_heads
+    puts "CTS $level: late chains pass $pass, $trimmed delay buffers taken out"
+    if { $trimmed == 0 } { break }
+    estimate_parasitics -placement
+  }
   detailed_placement
   estimate_parasitics -placement
   foreach term $partition_clocks {
@@ -942,60 +994,6 @@ if { $partition_clocks != {} } {
 # Without the step above the leaf buffer one register was 75 ps late after
 # routing (R10), the estimate having read 50 ps or less.
 
-# The registers on port paths: forward from the inputs and back from the
-# outputs through logic, stopping at registers, clock gates and macros.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set registers [dict create]
-  set pending {}
-  foreach port [$block getBTerms] {
-    if { [$port getIoType] == "INPUT" && [$port getName] ni {clk scan_enable} } {
-      lappend pending [$port getNet]
-    }
-  }
-  set seen [dict create]
-  while { $pending != {} } {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if { $net == "NULL" || [dict exists $seen $net] || [$net getSigType] == "CLOCK" } { continue }
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-      if { [$term getIoType] != "INPUT" } { continue }
-      set inst [$term getInst]
-      set master [$inst getMaster]
-      if { [string match SDF* [$master getName]] } {
-        dict set registers $inst 1
-      } elseif { ![$master isBlock] && ![string match ICG* [$master getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output getIoType] == "OUTPUT" } { lappend pending [$output getNet] }
-        }
-      }
-    }
-  }
-  set pending {}
-  foreach port [$block getBTerms] {
-    if { [$port getIoType] == "OUTPUT" } { lappend pending [$port getNet] }
-  }
-  set seen [dict create]
-  while { $pending != {} } {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if { $net == "NULL" || [dict exists $seen $net] || [$net getSigType] == "CLOCK" } { continue }
-    dict set seen $net 1
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } { continue }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if { [string match SDF* [$master getName]] } {
-      dict set registers $inst 1
-    } elseif { ![$master isBlock] && ![string match ICG* [$master getName]] } {
-      foreach input [$inst getITerms] {
-        if { [$input getIoType] == "INPUT" && [$input getSigType] == "SIGNAL" } { lappend pending [$input getNet] }
-      }
-    }
-  }
-  return [dict keys $registers]
-}
 
 # LOADED CLOCK NETS
 # Registers moved onto a leaf lengthen its wire: leaves loaded by this step
