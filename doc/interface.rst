@@ -167,7 +167,7 @@ configuration budget.
      - out
      - W
      - 550
-     - L1 bank that asks, valid with ``fill_req_valid``
+     - L1 bank that asks, valid with ``fill_req_valid``; with two banks bit 1 is always 0
    * - ``fill_req_line``
      - 35
      - out

@@ -113,6 +113,12 @@ The RTL is frozen as of commit c75eb59, the last change being the reset of `opnd
 `opnd_late`, which the four-state reset run found unknown after reset. From here on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
+Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| 35c97d8 | The top's fill request link takes a constant for `fill_req_id[1]` | Sign-off's constrained check on the top of R11: the two-bank central partition ties that output low, its timing view gives the pin no arc, and the link register behind it was untimed |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
