@@ -1319,7 +1319,14 @@ moves a port register more than 30 ps off that mean (on the placement
 estimate) to a leaf of its own tree, within 25 um (up to 60 um for a late one),
 whose registers are clocked nearer the mean. Early port registers with no
 such leaf share a delay buffer ahead of their clock pins, and a late gated
-tree with none takes its gate's clock one level up.
+tree with none takes its gate's clock one level up. In the central partition
+late registers are moved from 15 ps, since there the routed mean came out
+about 30 ps before the estimate's while the latest registers kept their
+arrival. After routing, the ECO measures the same registers on the extracted
+layout, and one more than 40 ps after the mean gets the buffers of its clock
+path swapped to their SLVT twins from the leaf up. On the top, a partition
+or far group that comes out later than its registers by more than half a
+delay stage loses delay buffers from its own chain.
 
 A partition's timing view gives its hold checks without the 5% derate on its
 own tree, which flat timing applies, so the top repairs hold with 20 ps more

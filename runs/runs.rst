@@ -234,6 +234,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - n/a
      - n/a
      - n/a
+   * - R13
+     - f2f1b1e
+     - ccu_quadrant
+     - GDS, SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +10.4 (FF)
+     - 0
+     - 0 (47 of 231 windows)
+     - 7,551.0
+     - n/a
+   * - R13
+     - f2f1b1e
+     - ccu_central
+     - GDS, whole sign-off run (OPEN)
+     - +6.1
+     - 0.0
+     - +5.3 at FF; -0.37 at SS (1 endpoint)
+     - 0
+     - 0 (65 of 325 windows)
+     - 5,120.7
+     - n/a
 
 Records:
 
@@ -280,3 +302,8 @@ Records:
   build folder; the quadrant rebuilt to GDS and SIGNOFF PASS, the central
   partition still in detailed routing and the top not started when the
   record was written.
+- ``r13_partitions_fourth_pass.rst``: hold repaired at the tree stage, the
+  port-register step with a measuring round, the routed ECO's clock swaps
+  for late port registers and slow leaves, both partitions' whole sign-off
+  runs (quadrant PASS, central OPEN on two small misses), with the layout
+  pictures.

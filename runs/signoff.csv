@@ -5,36 +5,36 @@ ccu_central,bench_refill_lines_per_cycle,0.679
 ccu_central,bench_uniform_hit_latency_cycles,6
 ccu_central,bench_workload_window_end_ns,5061
 ccu_central,bench_workload_window_start_ns,3061
-ccu_central,cell_area_um2,5099.27
+ccu_central,cell_area_um2,5120.74
 ccu_central,core_area_um2,30051.1
 ccu_central,die_area_um2,30851.3
 ccu_central,excepted_endpoints,0
 ccu_central,exceptions,2
-ccu_central,hold_slack_ns,0.010788
+ccu_central,hold_slack_ns,-0.000372
 ccu_central,period_ns,1
-ccu_central,power_mw,67.8432
-ccu_central,setup_slack_ns,0.008027
+ccu_central,power_mw,67.9777
+ccu_central,setup_slack_ns,0.00606
 ccu_central,synth_cells,30321
 ccu_central,timed_endpoints,27782
-ccu_central,wire_length_um,487736
+ccu_central,wire_length_um,488957
 ccu_quadrant,bench_cycles,5090
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679
 ccu_quadrant,bench_uniform_hit_latency_cycles,6
 ccu_quadrant,bench_workload_window_end_ns,5061
 ccu_quadrant,bench_workload_window_start_ns,3061
-ccu_quadrant,cell_area_um2,7564.48
+ccu_quadrant,cell_area_um2,7551.01
 ccu_quadrant,core_area_um2,19959.4
 ccu_quadrant,die_area_um2,20612.6
 ccu_quadrant,excepted_endpoints,0
 ccu_quadrant,exceptions,2
-ccu_quadrant,hold_slack_ns,0.012141
+ccu_quadrant,hold_slack_ns,0.01042
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,39.1725
-ccu_quadrant,setup_slack_ns,0.009817
+ccu_quadrant,power_mw,39.2559
+ccu_quadrant,setup_slack_ns,0.010241
 ccu_quadrant,synth_cells,40821
 ccu_quadrant,timed_endpoints,32224
-ccu_quadrant,wire_length_um,473774
+ccu_quadrant,wire_length_um,475961
 ccu_top,bench_cycles,5090
 ccu_top,bench_operand_bytes_per_cycle,512
 ccu_top,bench_refill_lines_per_cycle,0.679

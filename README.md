@@ -18,40 +18,42 @@ the port buffers in the strips along the north and south edges.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
-has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R08). The central
-partition ends SIGNOFF OPEN on its clocks alone (R10). The top ends SIGNOFF OPEN (R11: hold at SS, port-register skew, one untimed register input, and the levels check that follows the central partition) (R11). Figures
-come from runs R08, R10 and R11 (`runs/r08_partitions_second_pass.rst`, `runs/r10_third_round.rst`,
-`runs/r11_top_fourth_pass.rst`):
+has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
+partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
+one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top ends SIGNOFF OPEN
+(R11: hold at SS, port-register skew, one untimed register input, and the levels check that
+follows the central partition). Figures come from runs R13 and R11
+(`runs/r13_partitions_fourth_pass.rst`, `runs/r11_top_fourth_pass.rst`):
 
-- ccu_quadrant: R08, placement with the scripts of commit fbbe646, tree and global routing with
-  those of 97507e5, ECO, final stage, views, GDS and sign-off with those of 05875b2. A third pass of the quadrant (R10, scripts of 6e69545) was routed; its whole sign-off run, not recorded, also ends SIGNOFF PASS (port-register skew 41.1 ps; see `runs/r11_top_fourth_pass.rst`).
-- ccu_central: R10, placement of R08 (fbbe646), tree to GDS and sign-off with the scripts of
-  6e69545.
+- ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
+  tree to GDS, views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's
+  branch of the tree stage and moves the port-register tracing into a file of its own.
 - ccu_top: R11, power grid to GDS with the scripts of d866c3e on the floorplan of R10 (6e69545),
   on the partitions' R08 views; its sign-off run read those views in a work tree of that commit.
+  A new top on the R13 views is being built and has no recorded figures yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +14.2 ps; central +8.0 ps; top +9.0 ps (TT +101.8, FF +149.9) | R08, R10, R11 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +14.3 ps; central +10.8 ps; top +4.7 ps at FF, -4.8 ps at SS (miss, two endpoints, a scan hop from a far group's spare flop) | R08, R10, R11 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +9.0 ps (TT +101.8, FF +149.9) | R13, R11 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +4.7 ps at FF, -4.8 ps at SS (miss, two endpoints, a scan hop from a far group's spare flop) | R13, R11 sign-off |
 | Flat timing across the hierarchy | same limits | setup +14.2 ps at SS; hold -15.0 ps at SS and -7.7 ps at FF in both modes (miss), on the top of R09; not run on R11 (see its record) | R09 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no marker in the windows the deck ran on (quadrant 47 of 231, central of R10 likewise); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R08, R10, R11 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.86%, central 0.37%, top 0.88% after routing | R08, R10, R11 |
+| DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R11 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 0.88% after routing | R13, R11 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R08, R10 sign-off |
+| Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R10 sign-off (not taken from R13) |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.95%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.78% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R08, R10, R11 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.78% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R11 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.4 um; central 0.91%, 18.1 um; top 3.79%, but one cell 20.7 um from a whole kit (miss; R09: 356 cells, 22.9 um) | R08, R10, R11 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 44.5 ps and 49.1 ps; central 75.0 ps (miss, 12 of 1,559 port registers; R08 132) and 62.6 ps (miss, 11 pins); top 119 ps at SS (miss, one far-group register, `u_reset.rst_port_q`) and 52.0 ps | R08, R10, R11 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.79%, but one cell 20.7 um from a whole kit (miss; R09: 356 cells, 22.9 um) | R13, R11 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 119 ps at SS (miss, one far-group register, `u_reset.rst_port_q`) and 52.0 ps | R13, R11 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,830 scan flops on exactly one chain | R11 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.8 mW, top 233.7 mW for the whole CCU (the partitions at their own runs' power) | R08, R10, R11 sign-off |
+| Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.7 mW for the whole CCU (the partitions at their own runs' power) | R13, R11 sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -65,8 +67,12 @@ Closed:
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
   on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
-- The quadrant partition: SIGNOFF PASS, and its own layout checks pass (R08).
-- The central partition: every check but clocks passes (R10), its slew misses closed.
+- The quadrant partition: SIGNOFF PASS, and its own layout checks pass (R13).
+- The central partition's clocks: port-register skew 47.9 ps at the worst corner and clock slew
+  57.0 ps (R13; R10 75.0 ps and 62.6 ps), by the tree's measuring round and the routed ECO's clock
+  swaps. Its own layout checks pass.
+- Hold repair moved to the tree stage: the central partition's global routing took 15 minutes
+  (R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
   partitions' pins (R11; R09 2.22%).
 - The top's routing short beside the central partition is gone, LVS passes, and its electrical
@@ -81,18 +87,20 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The central partition (R10): port-register skew 75.0 ps at SS against 50 ps (12 of 1,559 port
-  registers, R08 132) and clock slew 62.6 ps at TT against 60 ps (11 pins). The tree's new
-  port-register step brought most port registers within 30 ps on the placement estimate; a few
-  late ones had no earlier leaf within reach.
+- The central partition (R13): hold -0.37 ps at SS on one path from `scan_in[1]` to its chain's
+  first flop, and one data pin at 0.3295 ns of slew against 0.32 ns. Both need cells added on the
+  routed database; the rerouting ECO that added them stopped in the router (DRT-1231 on a pin of a
+  net it had not touched).
 - The top (R11): hold -4.8 ps at SS on two scan hops from a far group's spare flop; port-register skew 119 ps at SS and 73 ps at TT on `u_reset.rst_port_q`, a far group of one register. The clock buffers now keep 3 um apart to spread the clusters that set R10's drop, and the far groups' delay chains beside the clock port came out 107 to 170 ps late, slower than the stage that the matching measures. One repair buffer lies 20.7 um from a whole spare kit.
 - Flat timing: hold -15.0 ps at SS and -7.7 ps at FF in both modes on the top of R09, the worst at
   FF on input ports into quadrant 0 that the top's own run passes with the quadrant's timing
   view. The top now repairs hold with 20 ps more uncertainty at the partitions' clock pins, which
   their views lack; flat timing has not been run on R11.
-- The top has not yet been built on the central partition's R10 views.
-- The top's `u_fill_request_link` registers the central partition's constant `fill_req_id[1]`,
-  which leaves one register input untimed.
+- The top has not yet been signed off on the partitions' R13 views. Its tree now takes delay
+  buffers off late far-group and partition chains (commit 2d3c9d0), which R11 did not have.
+- The top's `u_fill_request_link` registered the central partition's constant `fill_req_id[1]`,
+  which left one register input untimed in R11; the RTL now gives the link a constant there
+  (35c97d8), not yet seen by a top sign-off run.
 - The routed ECO repairs by Vt swaps only. Its rerouting path, for new cells, stops in the router
   (DRT-1231); rerouting the nets beside the new cells did not avoid it, and making the access
   points again left the router 5,900 violations (R10); that path is not committed.
@@ -101,11 +109,11 @@ Open (each with its figure in `signoff/pending`):
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
   bank; the interface sets no bound, and the central partition bounds the wait to two batches.
-- `make signoff` has been run in parts only. Its first start from an empty build folder (R12, commit
-  0a0b4f2, `runs/r12_rebuild_from_empty.rst`) rebuilt the quadrant to GDS and SIGNOFF PASS (setup
-  +9.8 ps at SS, hold +12.1 ps at FF, port-register skew 43.6 ps); the central partition was still in
-  detailed routing and the top had not started when it was recorded. The whole run needs about
-  seven hours.
+- `make signoff` has not been run end to end. R12 started it from an empty build folder and ran
+  out of session time in the central partition's detailed routing. In R13 the partitions were
+  rebuilt from synthesis through make targets in work trees, side by side, to views in about three
+  hours (the central partition's global routing now takes 15 minutes, its detailed routing 100);
+  the top and the sign-off runs come on top of that.
 
 ### RTL freeze
 
