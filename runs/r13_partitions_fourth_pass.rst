@@ -174,8 +174,13 @@ Open
 
 - The central partition's hold miss of 0.37 ps and its slew miss need an
   ECO that adds cells, and the rerouting ECO stops with DRT-1231. The
-  router's message names a pin of an untouched net, so the next step is to
-  destroy that net's wires as well and route again.
+  router's message names a pin of an untouched net. A second rerouting ECO
+  run, with 4 router threads and a loop that was to destroy the named net's
+  wires and route again, stopped the same way about 20% into an iteration
+  (520 violations); the loop could not act, since the Tcl error carries only
+  the code ``DRT-1231`` and the session's log was not yet written out when
+  it was read. That loop was not kept. The next attempt must take the pin
+  from the router itself or run the route again in a session of its own.
 - The quadrant's hold repair at the tree stage stopped after 34 delay cells
   (RSZ-0064), so for the quadrant the speed-up of global routing did not
   come; its global-route stage took 24 minutes.

@@ -9,9 +9,9 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r11.png)
+![Routed top level](runs/images/ccu_top_r14.png)
 
-The routed top level (run R11 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R14 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
@@ -20,27 +20,26 @@ the port buffers in the strips along the north and south edges.
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
 has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
 partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
-one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top ends SIGNOFF OPEN
-(R11: hold at SS, port-register skew, one untimed register input, and the levels check that
-follows the central partition). Figures come from runs R13 and R11
-(`runs/r13_partitions_fourth_pass.rst`, `runs/r11_top_fourth_pass.rst`):
+one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top, built on the
+R13 views (R14), passes slack, electrical, constrained, crossings, IR drop and LVS; it misses
+port-register skew at FF by 1.6 ps, and its levels check follows the central partition. Figures
+come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`):
 
 - ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
   tree to GDS, views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's
   branch of the tree stage and moves the port-register tracing into a file of its own.
-- ccu_top: R11, power grid to GDS with the scripts of d866c3e on the floorplan of R10 (6e69545),
-  on the partitions' R08 views; its sign-off run read those views in a work tree of that commit.
-  A new top on the R13 views is being built and has no recorded figures yet.
+- ccu_top: R14, from synthesis with the scripts of 5c502bc on the partitions' R13 views, sign-off
+  with the configuration of d8ffa19.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +9.0 ps (TT +101.8, FF +149.9) | R13, R11 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +4.7 ps at FF, -4.8 ps at SS (miss, two endpoints, a scan hop from a far group's spare flop) | R13, R11 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +3.6 ps (TT +108.8, FF +161.8) | R13, R14 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +13.0 ps at FF, +43.7 ps at SS (R11: -4.8 ps at SS) | R13, R14 sign-off |
 | Flat timing across the hierarchy | same limits | setup +14.2 ps at SS; hold -15.0 ps at SS and -7.7 ps at FF in both modes (miss), on the top of R09; not run on R11 (see its record) | R09 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
 | DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R11 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 0.88% after routing | R13, R11 |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.59% after routing | R13, R14 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R10 sign-off (not taken from R13) |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
@@ -49,8 +48,8 @@ follows the central partition). Figures come from runs R13 and R11
 | Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.78% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R11 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.79%, but one cell 20.7 um from a whole kit (miss; R09: 356 cells, 22.9 um) | R13, R11 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 119 ps at SS (miss, one far-group register, `u_reset.rst_port_q`) and 52.0 ps | R13, R11 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.52%, but three repair cells beyond 20 um of a whole kit, the farthest at 26.5 um (miss; R11: one at 20.7 um) | R13, R14 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 51.6 ps at FF (miss, 5 of 477 port registers; SS and TT pass; R11: 119 ps at SS) | R13, R14 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,830 scan flops on exactly one chain | R11 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
 | Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.7 mW for the whole CCU (the partitions at their own runs' power) | R13, R11 sign-off |
@@ -76,7 +75,9 @@ Closed:
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
   partitions' pins (R11; R09 2.22%).
 - The top's routing short beside the central partition is gone, LVS passes, and its electrical
-  limits and clock slew pass (R11).
+  limits and clock slew pass (R11, R14).
+- The top's hold (R14: +43.7 ps at SS, +13.0 ps at FF; R11 -4.8 ps at SS) and its untimed link
+  register (the link takes a constant for `fill_req_id[1]`, 35c97d8).
 - Every level through clock tree, routing, extraction and GDS; the partitions' LEF and Liberty
   views at SS, TT and FF, each corner written in a session of its own from an SDC without
   set_driving_cell.
@@ -91,16 +92,15 @@ Open (each with its figure in `signoff/pending`):
   first flop, and one data pin at 0.3295 ns of slew against 0.32 ns. Both need cells added on the
   routed database; the rerouting ECO that added them stopped in the router (DRT-1231 on a pin of a
   net it had not touched).
-- The top (R11): hold -4.8 ps at SS on two scan hops from a far group's spare flop; port-register skew 119 ps at SS and 73 ps at TT on `u_reset.rst_port_q`, a far group of one register. The clock buffers now keep 3 um apart to spread the clusters that set R10's drop, and the far groups' delay chains beside the clock port came out 107 to 170 ps late, slower than the stage that the matching measures. One repair buffer lies 20.7 um from a whole spare kit.
+- The top (R14): port-register skew 51.6 ps at FF against 50 ps (5 of 477 port registers; SS and
+  TT pass), since the routed ECO judges port registers at the slow corner only. Three repair cells
+  put in at global routing lie beyond 20 um of a whole spare kit (farthest 26.5 um). The far
+  groups' shared delay chain still leaves groups 60 to 130 ps after the top's registers on the
+  tree's estimate.
 - Flat timing: hold -15.0 ps at SS and -7.7 ps at FF in both modes on the top of R09, the worst at
   FF on input ports into quadrant 0 that the top's own run passes with the quadrant's timing
   view. The top now repairs hold with 20 ps more uncertainty at the partitions' clock pins, which
   their views lack; flat timing has not been run on R11.
-- The top has not yet been signed off on the partitions' R13 views. Its tree now takes delay
-  buffers off late far-group and partition chains (commit 2d3c9d0), which R11 did not have.
-- The top's `u_fill_request_link` registered the central partition's constant `fill_req_id[1]`,
-  which left one register input untimed in R11; the RTL now gives the link a constant there
-  (35c97d8), not yet seen by a top sign-off run.
 - The routed ECO repairs by Vt swaps only. Its rerouting path, for new cells, stops in the router
   (DRT-1231); rerouting the nets beside the new cells did not avoid it, and making the access
   points again left the router 5,900 violations (R10); that path is not committed.
