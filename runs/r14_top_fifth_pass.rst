@@ -92,4 +92,14 @@ put in by repair at global routing, after the kits. The scan flush passes
 on all 44 chains (36,818 scan flops, each on exactly one chain), and its
 fault run fails the chains concerned.
 
+Flat timing across the hierarchy (our own script in sta, on the three sign-off
+runs' netlists and parasitics, each copy's SPEF by its instance path) passes
+in both modes for the first time (R09: hold -15.0 ps at SS and -7.7 ps at
+FF)::
+
+   PASS func SS setup: WNS +2.3 ps
+   PASS func SS hold: WNS +21.9 ps
+   PASS func FF hold: WNS +5.3 ps
+   PASS flat_timing: 2 modes at SS and FF
+
 .. image:: images/ccu_top_r14.png

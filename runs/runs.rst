@@ -256,6 +256,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (65 of 325 windows)
      - 5,120.7
      - n/a
+   * - R14
+     - 5c502bc
+     - ccu_top
+     - GDS, whole sign-off run
+     - +3.6
+     - 0.0
+     - +13.0 at FF, +43.7 at SS
+     - 2 congested tiles
+     - 0 (router)
+     - 2,402.3
+     - n/a
 
 Records:
 
@@ -307,3 +318,7 @@ Records:
   for late port registers and slow leaves, both partitions' whole sign-off
   runs (quadrant PASS, central OPEN on two small misses), with the layout
   pictures.
+- ``r14_top_fifth_pass.rst``: the top on the R13 views, with the late
+  chains trimmed and the fill request link's constant bit; slack, flat
+  timing and the scan flush pass, port-register skew misses at FF, with
+  the layout picture.

@@ -35,7 +35,7 @@ come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +3.6 ps (TT +108.8, FF +161.8) | R13, R14 sign-off |
 | Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +13.0 ps at FF, +43.7 ps at SS (R11: -4.8 ps at SS) | R13, R14 sign-off |
-| Flat timing across the hierarchy | same limits | setup +14.2 ps at SS; hold -15.0 ps at SS and -7.7 ps at FF in both modes (miss), on the top of R09; not run on R11 (see its record) | R09 |
+| Flat timing across the hierarchy | same limits | passes in both modes: setup +2.3 ps at SS, hold +21.9 ps at SS and +5.3 ps at FF (R09: hold -15.0 ps at SS and -7.7 ps at FF) | R14 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
 | DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R11 sign-off |
@@ -83,8 +83,7 @@ Closed:
   set_driving_cell.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
   reservation, the drop split, the floorplan and scan check, the four-state reset run and the
-  scan flush. The flat timing and the clock report across the hierarchy ran on the routed top of
-  R09.
+  scan flush. Flat timing across the hierarchy passes on the top of R14 with the partitions of R13.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -97,10 +96,6 @@ Open (each with its figure in `signoff/pending`):
   put in at global routing lie beyond 20 um of a whole spare kit (farthest 26.5 um). The far
   groups' shared delay chain still leaves groups 60 to 130 ps after the top's registers on the
   tree's estimate.
-- Flat timing: hold -15.0 ps at SS and -7.7 ps at FF in both modes on the top of R09, the worst at
-  FF on input ports into quadrant 0 that the top's own run passes with the quadrant's timing
-  view. The top now repairs hold with 20 ps more uncertainty at the partitions' clock pins, which
-  their views lack; flat timing has not been run on R11.
 - The routed ECO repairs by Vt swaps only. Its rerouting path, for new cells, stops in the router
   (DRT-1231); rerouting the nets beside the new cells did not avoid it, and making the access
   points again left the router 5,900 violations (R10); that path is not committed.
