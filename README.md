@@ -41,7 +41,7 @@ come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top
 | DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R11 sign-off |
 | Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.59% after routing | R13, R14 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R10 sign-off (not taken from R13) |
+| Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R13 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
