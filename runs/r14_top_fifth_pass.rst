@@ -77,6 +77,13 @@ coverage pass. Slack at the top, from the run's reports:
      - +7,468.9 / +7,617.1 / +7,694.4 ps
      - +43.7 / +26.3 / +13.0 ps
 
+The DRC deck and the levels check had not finished when this record was
+written, so the run has no verdict here, and the top's rows in
+``runs/signoff.csv`` are still R11's (the run writes them at its end). The
+levels check is expected to stay open while the central partition is
+OPEN. The own drop-split check reads the finished run's report and was not
+run on R14.
+
 The one timing miss is port-register skew at FF::
 
    fail port_skew/func/FF/clk: 0.051578 ns (at most 0.05), u_fill_port.entry_valid_q[1]$_SDFF_PN0_/CLK at 0.4415, mean 0.3899; 5 of 477 port registers over

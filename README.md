@@ -21,8 +21,9 @@ The design is **not signed off**. The RTL is frozen (see below). Every level is 
 has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
 partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
 one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top, built on the
-R13 views (R14), passes slack, electrical, constrained, crossings, IR drop and LVS; it misses
-port-register skew at FF by 1.6 ps, and its levels check follows the central partition. Figures
+R13 views (R14), passes slack, electrical, constrained, crossings, IR drop, routing and LVS; it
+misses port-register skew at FF by 1.6 ps, its levels check follows the central partition, and
+its DRC deck had not finished when the figures were taken. Figures
 come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`):
 
 - ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
