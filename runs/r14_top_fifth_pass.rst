@@ -77,12 +77,16 @@ coverage pass. Slack at the top, from the run's reports:
      - +7,468.9 / +7,617.1 / +7,694.4 ps
      - +43.7 / +26.3 / +13.0 ps
 
-The DRC deck and the levels check had not finished when this record was
-written, so the run has no verdict here, and the top's rows in
-``runs/signoff.csv`` are still R11's (the run writes them at its end). The
-levels check is expected to stay open while the central partition is
-OPEN. The own drop-split check reads the finished run's report and was not
-run on R14.
+The run ends::
+
+   SIGNOFF FAIL ccu_top (not signed off): 27 passed; failed: clocks; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It is FAIL rather than OPEN because its pending list had no row for the
+port-register skew at FF, which was written while the run went on; the
+row now stands in ``signoff/pending``. Levels is open while the central
+partition is OPEN. The DRC deck ran on 303 of 1,512 windows with no judged
+marker, and the static drop is 0.90% (VDD) and 0.76% (VSS), within the
+top's 1% share. The own drop-split check was not run on R14.
 
 The one timing miss is port-register skew at FF::
 

@@ -22,8 +22,8 @@ has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run 
 partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
 one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top, built on the
 R13 views (R14), passes slack, electrical, constrained, crossings, IR drop, routing and LVS; it
-misses port-register skew at FF by 1.6 ps, its levels check follows the central partition, and
-its DRC deck had not finished when the figures were taken. Figures
+misses port-register skew at FF by 1.6 ps (the recorded run ends SIGNOFF FAIL, since its pending
+list lacked that row), and its levels check follows the central partition. Figures
 come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`):
 
 - ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
@@ -46,7 +46,7 @@ come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.78% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R11 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R14 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
 | Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.52%, but three repair cells beyond 20 um of a whole kit, the farthest at 26.5 um (miss; R11: one at 20.7 um) | R13, R14 |
