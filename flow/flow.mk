@@ -5,9 +5,10 @@ FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
 # The detailed router's last iteration (its own default is 64).
 DROUTE_END_ITER ?= 64
-# swap repairs setup by Vt swaps without rerouting, 1 repairs and reroutes
-# (new cells), 0 keeps the routed database.
-ECO_REPAIR ?= swap
+# swap repairs by Vt swaps without rerouting, auto reroutes new and moved
+# cells only where misses are left after the swaps, 1 reroutes at once, 0
+# keeps the routed database.
+ECO_REPAIR ?= auto
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central

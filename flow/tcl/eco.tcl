@@ -35,6 +35,10 @@ set_propagated_clock [all_clocks]
 
 # ROUTED TIMING AND DESIGN RULES
 # Hold and slew are judged with the scan enable free, as shift mode sees them.
+# Hold is held to 4 ps, because sign-off read an input port's hold path in
+# the central partition 2.5 ps worse than this session did (R13: -0.37 ps
+# against +2.1 ps).
+set hold_target 4.0
 proc routed_misses { label } {
   unset_case_analysis [get_ports scan_enable]
   set misses 0
@@ -43,7 +47,7 @@ proc routed_misses { label } {
     set hold [sta::worst_slack -min -corner $view_corner]
     puts [format "TIMING %s eco %s %s setup WNS %.1f ps, hold WNS %.1f ps" $::level $label $view_corner $setup $hold]
     if { $setup < 0 } { incr misses }
-    if { $hold < 0 } { incr misses }
+    if { $hold < $::hold_target } { incr misses }
   }
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -58,16 +62,20 @@ proc routed_misses { label } {
   set late 0
   set early 0
   set worst 0.0
-  foreach {inst offset} [port_register_offsets] {
-    if { $offset > $::port_late_limit } { incr late }
-    if { $offset < -$::port_late_limit } { incr early }
-    if { abs($offset) > abs($worst) } { set worst $offset }
+  foreach {inst latest earliest} [port_register_offsets] {
+    if { $latest > $::port_late_limit } { incr late }
+    if { $earliest < -$::port_late_limit } { incr early }
+    foreach offset [list $latest $earliest] {
+      if { abs($offset) > abs($worst) } { set worst $offset }
+    }
   }
   puts [format "CLOCK %s eco %s: %d port registers more than %.0f ps after the mean and %d before it (worst %.1f ps)" \
     $::level $label $late $::port_late_limit $early $worst]
   set misses [expr {$misses + $late}]
   set_case_analysis 0 [get_ports scan_enable]
-  return $misses
+  set far [llength [beyond_kits]]
+  puts "SPARES $::level eco $label: $far cells beyond $::kit_reach_target um of a whole kit"
+  return [expr {$misses + $far}]
 }
 
 # Input ports other than the clock whose net reaches anything but one buffer
@@ -111,29 +119,53 @@ proc slow_clock_nets {} {
 
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 50 ps of the mean
-# arrival over all registers. The tree stage matches them on the placement
-# estimate, but in the central partition the routed mean came out 32 ps
-# earlier while the latest port registers kept their arrival (R10: 75 ps
-# late). Here a port register more than 40 ps after the mean on the
-# extracted layout gets the buffers of its clock path swapped to their SLVT
-# twins, from the leaf up, one more each round. A round that breaks hold is
-# taken back.
+# arrival over all registers, at each corner. The tree stage matches them on
+# the placement estimate, but in the central partition the routed mean came
+# out 32 ps earlier while the latest port registers kept their arrival (R10:
+# 75 ps late), and on the top the fill-port registers, fed over a long wire
+# whose delay does not scale with the corner, were 51.6 ps late at FF alone
+# (R14). Here a port register more than 40 ps after the mean at either
+# corner on the extracted layout gets the buffers of its clock path swapped
+# to their SLVT twins, from the leaf up, one more each round. A round that
+# breaks hold is taken back.
 set port_registers [lsort -unique [port_registers]]
 set port_late_limit 40.0
+
+# The latest arrival of a clock pin at each corner of the session, in ps.
+# Every clock path is faster at FF than at SS, so the later of the two is
+# the slow corner's.
+proc clock_arrivals { inst } {
+  set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set arrivals {}
+  while { [$iterator has_next] } {
+    lappend arrivals [expr {[[$iterator next] arrival] * 1e12}]
+  }
+  $iterator finish
+  if { $arrivals == {} } { return {} }
+  if { [llength $arrivals] != [llength $::corners] } {
+    error "[$inst getName]/CLK has [llength $arrivals] clock arrivals for the corners $::corners"
+  }
+  return [lsort -real -decreasing $arrivals]
+}
+
+# Each port register with its latest and its earliest offset from the mean
+# over the corners.
 proc port_register_offsets {} {
-  set sum 0.0
+  set sums [lrepeat [llength $::corners] 0.0]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if { abs($arrival) > 1e9 } { continue }
-    set sum [expr {$sum + $arrival}]
+    set arrivals [clock_arrivals $inst]
+    if { $arrivals == {} } { continue }
+    set sums [lmap sum $sums arrival $arrivals {expr {$sum + $arrival}}]
     incr count
   }
-  set mean [expr {$sum / $count}]
+  set means [lmap sum $sums {expr {$sum / $count}}]
   set offsets {}
   foreach inst $::port_registers {
-    lappend offsets $inst [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+    set shifts [lmap arrival [clock_arrivals $inst] mean $means {expr {$arrival - $mean}}]
+    lappend offsets $inst [tcl::mathfunc::max {*}$shifts] [tcl::mathfunc::min {*}$shifts]
   }
   return $offsets
 }
@@ -148,8 +180,8 @@ proc speed_late_port_registers {} {
   set hold_before [hold_worst]
   for { set round 0 } { $round < 6 } { incr round } {
     set late {}
-    foreach {inst offset} [port_register_offsets] {
-      if { $offset > $::port_late_limit } { lappend late $inst }
+    foreach {inst latest earliest} [port_register_offsets] {
+      if { $latest > $::port_late_limit } { lappend late $inst }
     }
     if { $late == {} } { break }
     set swapped {}
@@ -184,6 +216,104 @@ proc speed_late_port_registers {} {
   }
 }
 
+# SPARE REACH
+# A kit must lie within 20 um of every cell, measured to its farthest
+# member. Repair put buffers and delay cells on the scan hops between kits
+# in the top's channels after the kits were placed, up to 26.5 um from any
+# (R14). Such a cell is moved here along the line to the nearest kit until
+# it is 18 um from all of its members, and its nets are rerouted.
+set kit_reach_target 19.5
+set kit_move_target 18.0
+set kits [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_(\d+)_\w+$} [$inst getName] -> kit] } {
+    set box [$inst getBBox]
+    dict lappend kits $kit [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+set kit_bins [dict create]
+dict for {kit members} $kits {
+  lassign [lindex $members 0] x y
+  dict lappend kit_bins [list [expr {int($x / 10)}] [expr {int($y / 10)}]] $members
+}
+
+# The distance from a point to the kit whose farthest member is nearest,
+# with that kit's members.
+proc nearest_kit { x y } {
+  set candidates {}
+  for { set dx -2 } { $dx <= 2 } { incr dx } {
+    for { set dy -2 } { $dy <= 2 } { incr dy } {
+      set key [list [expr {int($x / 10) + $dx}] [expr {int($y / 10) + $dy}]]
+      if { [dict exists $::kit_bins $key] } { lappend candidates {*}[dict get $::kit_bins $key] }
+    }
+  }
+  set best [list Inf {}]
+  foreach pass {near all} {
+    foreach members $candidates {
+      set reach 0.0
+      foreach member $members {
+        set reach [expr {max($reach, hypot([lindex $member 0] - $x, [lindex $member 1] - $y))}]
+      }
+      if { $reach < [lindex $best 0] } { set best [list $reach $members] }
+    }
+    if { [lindex $best 0] <= 20.0 } { break }
+    set candidates [dict values $::kits]
+  }
+  return $best
+}
+
+proc cell_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Standard cells beyond the reach target, kits, taps and fill left out.
+proc beyond_kits {} {
+  set far {}
+  if { [dict size $::kits] == 0 } { return $far }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP} \
+           || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    if { [lindex [nearest_kit {*}[cell_centre $inst]] 0] > $::kit_reach_target } { lappend far $inst }
+  }
+  return $far
+}
+
+proc move_into_kit_reach {} {
+  set moved 0
+  foreach inst [beyond_kits] {
+    set master [[$inst getMaster] getName]
+    lassign [cell_centre $inst] x y
+    lassign [nearest_kit $x $y] reach members
+    if { ![regexp {^(BUF|HB)} $master] } {
+      puts [format "ECO %s: %s (%s) is %.1f um from a whole kit and is not a buffer, so it stays" $::level [$inst getName] $master $reach]
+      continue
+    }
+    set kit_x [tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]
+    set kit_y [tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]
+    set kit_x [expr {$kit_x / [llength $members]}]
+    set kit_y [expr {$kit_y / [llength $members]}]
+    for { set step 1 } { $step <= 100 } { incr step } {
+      set new_x [expr {$x + ($kit_x - $x) * $step / 100.0}]
+      set new_y [expr {$y + ($kit_y - $y) * $step / 100.0}]
+      set new_reach 0.0
+      foreach member $members {
+        set new_reach [expr {max($new_reach, hypot([lindex $member 0] - $new_x, [lindex $member 1] - $new_y))}]
+      }
+      if { $new_reach <= $::kit_move_target } { break }
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($new_x * $::dbu - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($new_y * $::dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+    $inst setPlacementStatus PLACED
+    puts [format "ECO %s: %s moved from %.1f um to %.1f um of a whole kit" $::level [$inst getName] $reach $new_reach]
+    incr moved
+  }
+  return $moved
+}
+
 set misses [routed_misses before]
 if { $misses == 0 } {
   puts "ECO $level: routed timing and design rules met, no change"
@@ -192,7 +322,7 @@ if { $misses == 0 } {
   exit
 }
 # ECO_REPAIR=0 keeps the routed database as it is, misses and all.
-set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "swap"}]
+set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "auto"}]
 if { $eco_mode == 0 } {
   puts "ECO $level: $misses misses at the routed database; repair skipped (ECO_REPAIR=0)"
   file copy -force $out/route.odb $out/eco.odb
@@ -200,11 +330,13 @@ if { $eco_mode == 0 } {
   exit
 }
 
-# ECO_REPAIR=swap (the default): setup is repaired by Vt swaps alone. An LVT cell and its
+# ECO_REPAIR=swap: setup is repaired by Vt swaps alone. An LVT cell and its
 # SLVT twin share their outline and pins, so the routed wires stand as they
 # are and nothing is rerouted. The swap is checked below: any other change
-# ends the stage.
-if { $eco_mode == "swap" } {
+# ends the stage. ECO_REPAIR=auto (the default) goes on to the rerouting
+# repair below only when misses are left after the swaps, and ECO_REPAIR=1
+# goes to it directly.
+if { $eco_mode in {swap auto} } {
   set before_cells [dict create]
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -301,22 +433,19 @@ if { $eco_mode == "swap" } {
     incr swapped
   }
   if { [llength [$block getInsts]] != [dict size $before_cells] } { error "ECO swap removed cells" }
-  puts "ECO $level: $swapped cells swapped between LVT and SLVT, no rerouting"
-  write_db $out/eco.odb
-  routed_misses after
-  report_cell_counts eco
-  stage_time eco $stage_start
-  exit
+  puts "ECO $level: $swapped cells swapped between LVT and SLVT"
+  set left [routed_misses swapped]
+  if { $eco_mode == "swap" || $left == 0 } {
+    puts "ECO $level: no rerouting, $left misses left"
+    write_db $out/eco.odb
+    report_cell_counts eco
+    stage_time eco $stage_start
+    exit
+  }
+  puts "ECO $level: $left misses left after the swaps, repaired with rerouting"
 }
 
 # REPAIR ON THE ROUTED DATABASE
-set fill_masters {}
-# Each Vt needs its own fill, since the implant layers must not break.
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$vt
-  }
-}
 # A net is rerouted when its pins changed (ports too), or when one of its
 # cells moved or was resized: the router keeps the wires of every other net.
 proc net_signatures {} {
@@ -343,7 +472,19 @@ proc cell_masters {} {
   return $masters
 }
 
-speed_late_port_registers
+if { $eco_mode == 1 } {
+  speed_late_port_registers
+}
+
+# The fillers are recorded before they are taken out, and each is put back
+# where no new or moved cell stands. A decap placed anew beside wires that
+# were routed without it broke M1 and M2 spacing in 500 places (R13).
+set old_fillers {}
+foreach inst [$block getInsts] {
+  if { [string match FILLER_* [$inst getName]] } {
+    lappend old_fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
 remove_fillers
 set before [net_signatures]
 set before_masters [cell_masters]
@@ -410,22 +551,55 @@ unset_case_analysis [get_ports scan_enable]
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 2 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"
-repair_hold 4
+repair_hold $hold_target
+set moved [move_into_kit_reach]
 
-# Only new and resized cells move: the others are locked around legalization.
+# Only new, resized and moved cells move: the others are locked around
+# legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] != "PLACED" } { continue }
+  if { [$inst getPlacementStatus] != "PLACED" || $inst in $moved } { continue }
   if { [dict exists $before_masters $name] && [dict get $before_masters $name] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && [$inst getMaster] != "NULL" && ![[$inst getMaster] isBlock] } {
+    lappend changed_boxes [$inst getBBox]
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+puts "ECO $level: [llength $changed_boxes] new, resized or moved cells"
+
+set restored 0
+foreach filler $old_fillers {
+  lassign $filler name master_name location orient status
+  if { [$block findInst $name] != "NULL" } { continue }
+  set master [[ord::get_db] findMaster $master_name]
+  lassign $location x_min y_min
+  set x_max [expr {$x_min + [$master getWidth]}]
+  set y_max [expr {$y_min + [$master getHeight]}]
+  set free 1
+  foreach box $changed_boxes {
+    if { $x_min < [$box xMax] && $x_max > [$box xMin] && $y_min < [$box yMax] && $y_max > [$box yMin] } {
+      set free 0
+      break
+    }
+  }
+  if { !$free } { continue }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x_min $y_min
+  $inst setPlacementStatus $status
+  incr restored
+}
+puts "ECO $level: $restored of [llength $old_fillers] fillers put back"
 
 set touched 0
 dict for {name pins} [net_signatures] {
@@ -437,7 +611,37 @@ dict for {name pins} [net_signatures] {
   incr touched
 }
 puts "ECO $level: $touched nets rerouted"
-filler_placement $fill_masters
+
+# A new neighbour can leave an untouched pin without an access point that
+# its old wire can use, which stopped the router with DRT-1231 (R13), so
+# the nets of every cell beside a changed one are rerouted too.
+set neighbour_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } { continue }
+  set box [$inst getBBox]
+  foreach changed $changed_boxes {
+    if { [$box xMin] < [$changed xMax] + $dbu && [$box xMax] > [$changed xMin] - $dbu \
+           && [$box yMin] <= [$changed yMax] && [$box yMax] >= [$changed yMin] } {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } { dict set neighbour_nets [$net getName] $net }
+      }
+      break
+    }
+  }
+}
+dict for {name net} $neighbour_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO $level: [dict size $neighbour_nets] nets of neighbouring cells rerouted"
+
+# The gaps take plain fillers alone, for the spacing reason above.
+set gap_masters {}
+foreach vt {L SL} {
+  lappend gap_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $gap_masters
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
