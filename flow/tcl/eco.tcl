@@ -152,6 +152,9 @@ proc clock_arrivals { inst } {
 # Each port register with its latest and its earliest offset from the mean
 # over the corners.
 proc port_register_offsets {} {
+  # The path iterator reads arrivals as they stand, so timing is brought up
+  # to date first.
+  sta::worst_slack -max -corner [lindex $::corners 0]
   set sums [lrepeat [llength $::corners] 0.0]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -161,6 +164,7 @@ proc port_register_offsets {} {
     set sums [lmap sum $sums arrival $arrivals {expr {$sum + $arrival}}]
     incr count
   }
+  if { $count == 0 } { error "no register has a clock arrival" }
   set means [lmap sum $sums {expr {$sum / $count}}]
   set offsets {}
   foreach inst $::port_registers {
