@@ -45,6 +45,30 @@ for level in ccu_quadrant ccu_central; do
   record $status build/$level "${seconds} s, log $logs/build-$level.log"
   [ $status -eq 0 ] && built="$built $level"
 done
+
+# SIGN-OFF
+# A partition's whole run goes beside the top's build, and comes before the
+# top's run, whose levels check reads it.
+signoff_level() {
+  local level=$1
+  if [[ $built != *$level* ]]; then
+    echo "1 0 not run: the level did not build" > "$logs/signoff-$level.status"
+    return
+  fi
+  read status seconds <<< "$(run signoff-$level signoff run signoff/$level.toml --out build/signoff/$level)"
+  verdict=$(grep -h '^SIGNOFF' "$logs/signoff-$level.log" | tail -1)
+  [[ $verdict == "SIGNOFF PASS"* ]] && status=0 || status=1
+  echo "$status $seconds ${verdict:-no verdict}" > "$logs/signoff-$level.status"
+}
+record_signoff() {
+  local level=$1 status seconds verdict
+  read status seconds verdict < "$logs/signoff-$level.status"
+  record $status signoff/$level "$verdict, $seconds s"
+}
+
+for level in ccu_quadrant ccu_central; do
+  signoff_level $level &
+done
 if [[ $built == *ccu_quadrant*ccu_central* ]]; then
   read status seconds <<< "$(run build-ccu_top build_level ccu_top)"
   record $status build/ccu_top "${seconds} s, log $logs/build-ccu_top.log"
@@ -52,32 +76,27 @@ if [[ $built == *ccu_quadrant*ccu_central* ]]; then
 else
   record 1 build/ccu_top "not run: a partition did not build"
 fi
-
-# SIGN-OFF
-# The partitions' whole runs come first, since the top's levels check reads them.
-for level in $levels; do
-  if [[ $built != *$level* ]]; then
-    record 1 signoff/$level "not run: the level did not build"
-    continue
-  fi
-  read status seconds <<< "$(run signoff-$level signoff run signoff/$level.toml --out build/signoff/$level)"
-  verdict=$(grep -h '^SIGNOFF' "$logs/signoff-$level.log" | tail -1)
-  [[ $verdict == "SIGNOFF PASS"* ]] && status=0 || status=1
-  record $status signoff/$level "${verdict:-no verdict}, ${seconds} s"
-done
+wait
+signoff_level ccu_top &
+top_signoff=$!
 
 # OWN CHECKS
-for level in $levels; do
+# The drop split reads a level's sign-off report, so the top's layout checks
+# wait for its run.
+level_checks() {
+  local level=$1
   if [[ $built != *$level* ]]; then
     record 1 checks/$level "not run: the level did not build"
-    continue
+    return
   fi
   read status seconds <<< "$(run layout-$level bash scripts/checks/run_layout_checks.sh $level build/flow/$level/final.odb)"
   record $status layout/$level "$(grep -h '^LAYOUT' "$logs/layout-$level.log" | tail -1)"
   read status seconds <<< "$(run floorplan-$level env LEVEL=$level DB=build/flow/$level/final.odb \
     openroad -exit -no_init -threads $threads scripts/check_floorplan.tcl)"
   record $status floorplan/$level "$(grep -h '^FLOORPLAN' "$logs/floorplan-$level.log" | tail -1)"
-done
+}
+level_checks ccu_quadrant
+level_checks ccu_central
 
 read status seconds <<< "$(run reset_x bash scripts/run_reset_x.sh)"
 record $status reset_x "$(grep -h '^\(PASS\|FAIL\)' "$logs/reset_x.log" | tail -1)"
@@ -92,6 +111,12 @@ else
   record 1 scan_flush "not run: the top did not build"
   record 1 flat_timing "not run: the top did not build"
 fi
+
+wait $top_signoff
+level_checks ccu_top
+for level in $levels; do
+  record_signoff $level
+done
 
 # SUMMARY
 printf '%s\n' "${summary[@]}" | tee "$logs/summary"

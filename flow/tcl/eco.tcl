@@ -287,7 +287,7 @@ proc beyond_kits {} {
 }
 
 proc move_into_kit_reach {} {
-  set moved 0
+  set moved {}
   foreach inst [beyond_kits] {
     set master [[$inst getMaster] getName]
     lassign [cell_centre $inst] x y
@@ -313,7 +313,7 @@ proc move_into_kit_reach {} {
     $inst setLocation [expr {round($new_x * $::dbu - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($new_y * $::dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
     $inst setPlacementStatus PLACED
     puts [format "ECO %s: %s moved from %.1f um to %.1f um of a whole kit" $::level [$inst getName] $reach $new_reach]
-    incr moved
+    lappend moved $inst
   }
   return $moved
 }
