@@ -484,9 +484,16 @@ if { $eco_mode == 1 } {
 # where no new or moved cell stands. A decap placed anew beside wires that
 # were routed without it broke M1 and M2 spacing in 500 places (R13).
 set old_fillers {}
+set old_row_spans [dict create]
+set old_rows [dict create]
 foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } { continue }
+  set box [$inst getBBox]
+  dict lappend old_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   if { [string match FILLER_* [$inst getName]] } {
     lappend old_fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  } else {
+    dict set old_rows [$inst getName] [$box yMin]
   }
 }
 remove_fillers
@@ -571,9 +578,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 set changed_boxes {}
+set affected_rows [dict create]
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [$inst getMaster] != "NULL" && ![[$inst getMaster] isBlock] } {
-    lappend changed_boxes [$inst getBBox]
+  if { [$inst getPlacementStatus] == "PLACED" && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend changed_boxes $box
+    dict set affected_rows [$box yMin] 1
+    if { [dict exists $old_rows [$inst getName]] } {
+      dict set affected_rows [dict get $old_rows [$inst getName]] 1
+    }
   }
 }
 foreach inst $locked {
@@ -640,12 +653,54 @@ dict for {name net} $neighbour_nets {
 }
 puts "ECO $level: [dict size $neighbour_nets] nets of neighbouring cells rerouted"
 
-# The gaps take plain fillers alone, for the spacing reason above.
-set gap_masters {}
-foreach vt {L SL} {
-  lappend gap_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+# Sites in the changed rows that were covered before and are empty now take
+# plain fillers of their left neighbour's Vt, for the spacing reason above.
+# The legalizer does not see fillers put back by script, so its own filler
+# placement would overlap them.
+set current_row_spans [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } { continue }
+  set box [$inst getBBox]
+  if { [dict exists $affected_rows [$box yMin]] } {
+    dict lappend current_row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  }
 }
-filler_placement $gap_masters
+set gap_fillers 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  if { ![dict exists $affected_rows $y] } { continue }
+  set spans [lsort -integer -index 0 [expr {[dict exists $current_row_spans $y] ? [dict get $current_row_spans $y] : {}}]]
+  lappend spans [list [$row_box xMax] [$row_box xMax] {}]
+  set cursor [$row_box xMin]
+  set left_master {}
+  foreach span $spans {
+    lassign $span span_min span_max master
+    if { $span_min > $cursor } {
+      set vt [expr {[string match *_SL $left_master] || ($left_master == {} && [string match *_SL $master]) ? "SL" : "L"}]
+      foreach old_span [expr {[dict exists $old_row_spans $y] ? [dict get $old_row_spans $y] : {}}] {
+        set fill_x [expr {max($cursor, [lindex $old_span 0])}]
+        set fill_end [expr {min($span_min, [lindex $old_span 1])}]
+        while { $fill_x < $fill_end } {
+          set filler_master [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
+          if { $fill_x + [$filler_master getWidth] > $fill_end } {
+            set filler_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+          }
+          set filler [odb::dbInst_create $block $filler_master FILLER_eco_[incr gap_fillers]]
+          $filler setOrient [$row getOrient]
+          $filler setLocation $fill_x $y
+          $filler setPlacementStatus PLACED
+          incr fill_x [$filler_master getWidth]
+        }
+      }
+    }
+    if { $span_max > $cursor } {
+      set cursor $span_max
+      set left_master $master
+    }
+  }
+}
+puts "ECO $level: $gap_fillers fillers in the gaps of [dict size $affected_rows] changed rows"
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
