@@ -676,6 +676,8 @@ foreach row [$block getRows] {
   set left_master {}
   foreach span $spans {
     lassign $span span_min span_max master
+    # A row that a macro splits is several rows at one height.
+    set span_min [expr {min($span_min, [$row_box xMax])}]
     if { $span_min > $cursor } {
       set vt [expr {[string match *_SL $left_master] || ($left_master == {} && [string match *_SL $master]) ? "SL" : "L"}]
       foreach old_span [expr {[dict exists $old_row_spans $y] ? [dict get $old_row_spans $y] : {}}] {
@@ -698,6 +700,7 @@ foreach row [$block getRows] {
       set cursor $span_max
       set left_master $master
     }
+    if { $cursor >= [$row_box xMax] } { break }
   }
 }
 puts "ECO $level: $gap_fillers fillers in the gaps of [dict size $affected_rows] changed rows"
