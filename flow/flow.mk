@@ -9,6 +9,12 @@ DROUTE_END_ITER ?= 64
 # cells only where misses are left after the swaps, 1 reroutes at once, 0
 # keeps the routed database.
 ECO_REPAIR ?= auto
+# Where the rerouting repair runs, touched reroutes the changed nets and their
+# neighbours and all reroutes the whole level on its guides, which the
+# central partition's dense pin rows need.
+ECO_REROUTE_ccu_quadrant ?= touched
+ECO_REROUTE_ccu_central ?= all
+ECO_REROUTE_ccu_top ?= touched
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central
@@ -127,7 +133,7 @@ $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 
 $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/eco.tcl))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
-	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
+	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs

@@ -653,6 +653,21 @@ dict for {name net} $neighbour_nets {
 }
 puts "ECO $level: [dict size $neighbour_nets] nets of neighbouring cells rerouted"
 
+# ECO_REROUTE=all routes the whole level again on its guides. Rerouting only
+# the changed nets and their neighbours left the central partition's router
+# with 968 violations after its first pass, most of them M1 and M2 spacing at
+# cell pins beside the old wires (R15).
+if { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == "all" } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO $level: every wire taken out, $destroyed nets rerouted on their guides"
+}
+
 # Sites in the changed rows that were covered before and are empty now take
 # plain fillers of their left neighbour's Vt, for the spacing reason above.
 # The legalizer does not see fillers put back by script, so its own filler
