@@ -1323,8 +1323,11 @@ tree with none takes its gate's clock one level up. In the central partition
 late registers are moved from 15 ps, since there the routed mean came out
 about 30 ps before the estimate's while the latest registers kept their
 arrival. After routing, the ECO measures the same registers on the extracted
-layout, and one more than 40 ps after the mean gets the buffers of its clock
-path swapped to their SLVT twins from the leaf up. On the top, a partition
+layout at SS and at FF, and one more than 40 ps after the mean at either
+corner gets the buffers of its clock path swapped to their SLVT twins from
+the leaf up. Both corners are needed because a clock path with a long wire
+keeps its wire delay at FF while the cell-bound paths that set the mean get
+faster, so such a register can pass at SS and miss at FF. On the top, a partition
 or far group that comes out later than its registers by more than half a
 delay stage loses delay buffers from its own chain.
 
@@ -1385,6 +1388,10 @@ AOI22xp5, OAI22xp5, XOR2xp5, AO22x1 and TIELOx1, 1.006 µm² in all.
 - The top runs the kit step again after its clock tree, whose buffers stand
   along channel stretches that held no cell at placement. The new kits'
   flops clock from the nearest ungated leaf.
+- Repair at global routing can still put a buffer or delay cell beyond a
+  kit's reach, for example on a scan hop between two channel kits. The
+  routed ECO moves such a cell along the line to the nearest kit until it is
+  within 18 µm of every member, and reroutes its nets.
 
 Because ASAP7 cell pins are on M1 and
 revision B may not touch any layer below M2, every spare pin is brought up

@@ -267,6 +267,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router)
      - 2,402.3
      - n/a
+   * - R15
+     - aeaa3db
+     - ccu_top
+     - routed ECO, GDS, whole sign-off run (OPEN on levels)
+     - +3.1
+     - 0.0
+     - +13.1 at FF, +26.9 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 2,402.3
+     - 78.4%
 
 Records:
 
@@ -322,3 +333,8 @@ Records:
   chains trimmed and the fill request link's constant bit; slack, flat
   timing and the scan flush pass, port-register skew misses at FF, with
   the layout picture.
+- ``r15_routed_eco_corners_and_reach.rst``: the routed ECO judging port
+  registers at SS and FF, moving repair cells into a spare kit's reach and
+  rerouting with the old fillers kept; the top's whole sign-off run (OPEN
+  on levels alone) and flat timing's new setup miss, with the layout
+  picture; the central partition's reroute.

@@ -46,10 +46,10 @@ ccu_top,core_area_um2,147819
 ccu_top,die_area_um2,148268
 ccu_top,excepted_endpoints,0
 ccu_top,exceptions,2
-ccu_top,hold_slack_ns,0.012963
+ccu_top,hold_slack_ns,0.013085
 ccu_top,period_ns,1
-ccu_top,power_mw,233.908
-ccu_top,setup_slack_ns,0.003643
+ccu_top,power_mw,233.931
+ccu_top,setup_slack_ns,0.003066
 ccu_top,synth_cells,4993
 ccu_top,timed_endpoints,24656
-ccu_top,wire_length_um,206817
+ccu_top,wire_length_um,206814

@@ -9,9 +9,9 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r14.png)
+![Routed top level](runs/images/ccu_top_r15.png)
 
-The routed top level (run R14 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R15 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
@@ -21,39 +21,44 @@ The design is **not signed off**. The RTL is frozen (see below). Every level is 
 has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
 partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
 one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top, built on the
-R13 views (R14), passes slack, electrical, constrained, crossings, IR drop, routing and LVS; it
-misses port-register skew at FF by 1.6 ps (the recorded run ends SIGNOFF FAIL, since its pending
-list lacked that row), and its levels check follows the central partition. Figures
-come from runs R13 and R14 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`):
+R13 views and repaired by the routed ECO of R15, ends SIGNOFF OPEN with 28 checks passed; its only
+open check is levels, which follows the central partition. Our own flat timing across the
+hierarchy misses setup at SS on the top's fill-port input paths (R15: -29.7 ps), the price of the
+clock swaps that brought port-register skew at FF within 50 ps. Figures come from runs R13, R14
+and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
+`runs/r15_routed_eco_corners_and_reach.rst`):
 
 - ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
   tree to GDS, views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's
   branch of the tree stage and moves the port-register tracing into a file of its own.
-- ccu_top: R14, from synthesis with the scripts of 5c502bc on the partitions' R13 views, sign-off
-  with the configuration of d8ffa19.
+- ccu_top: R14, from synthesis to routing with the scripts of 5c502bc on the partitions' R13
+  views; R15, the routed ECO, views and sign-off with the scripts of aeaa3db. Later commits change
+  the ECO's gap filling only where a macro splits a row, and add the whole-level reroute, which
+  the top does not use.
+- The quadrant's ECO with the scripts of R15 writes the same database as R13's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +3.6 ps (TT +108.8, FF +161.8) | R13, R14 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +13.0 ps at FF, +43.7 ps at SS (R11: -4.8 ps at SS) | R13, R14 sign-off |
-| Flat timing across the hierarchy | same limits | passes in both modes: setup +2.3 ps at SS, hold +21.9 ps at SS and +5.3 ps at FF (R09: hold -15.0 ps at SS and -7.7 ps at FF) | R14 |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +3.1 ps (TT +107.6, FF +163.1) | R13, R15 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +13.1 ps at FF, +26.9 ps at SS (R11: -4.8 ps at SS) | R13, R15 sign-off |
+| Flat timing across the hierarchy | same limits | setup -29.7 ps at SS in func mode (miss, the top's paths from `fill_req_ready` into the fill-port registers; R14 +2.3 ps); hold +21.9 ps at SS and +5.3 ps at FF; shift mode passes | R15 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no marker in the windows the deck ran on, routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R11 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.59% after routing | R13, R14 |
+| DRC and antenna | clean | top: DRC, routing and LVS pass (R15), routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.66% after routing | R13, R15 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R13 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R14 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R15 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.52%, but three repair cells beyond 20 um of a whole kit, the farthest at 26.5 um (miss; R11: one at 20.7 um) | R13, R14 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 51.6 ps at FF (miss, 5 of 477 port registers; SS and TT pass; R11: 119 ps at SS) | R13, R14 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,830 scan flops on exactly one chain | R11 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.52%, 18.0 um (R14: 26.5 um, miss), after the routed ECO moved three repair cells into reach | R13, R15 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 43.7 ps at FF, 29.3 ps at SS (R14: 51.6 ps at FF, miss) and 40.2 ps | R13, R15 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,818 scan flops on exactly one chain | R15 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.7 mW for the whole CCU (the partitions at their own runs' power) | R13, R11 sign-off |
+| Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.9 mW for the whole CCU (the partitions at their own runs' power) | R13, R15 sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -77,14 +82,17 @@ Closed:
   partitions' pins (R11; R09 2.22%).
 - The top's routing short beside the central partition is gone, LVS passes, and its electrical
   limits and clock slew pass (R11, R14).
-- The top's hold (R14: +43.7 ps at SS, +13.0 ps at FF; R11 -4.8 ps at SS) and its untimed link
+- The top's hold (R15: +26.9 ps at SS, +13.1 ps at FF; R11 -4.8 ps at SS) and its untimed link
   register (the link takes a constant for `fill_req_id[1]`, 35c97d8).
+- The top's port-register skew (R15: 43.7 ps at FF; R14 51.6 ps) and spare-kit reach (R15: 18.0 um;
+  R14 26.5 um), by the routed ECO, which now judges port registers at SS and FF and moves repair
+  cells into a kit's reach. Its rerouting repair routed the top clean in one pass of the router.
 - Every level through clock tree, routing, extraction and GDS; the partitions' LEF and Liberty
   views at SS, TT and FF, each corner written in a session of its own from an SDC without
   set_driving_cell.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
   reservation, the drop split, the floorplan and scan check, the four-state reset run and the
-  scan flush. Flat timing across the hierarchy passes on the top of R14 with the partitions of R13.
+  scan flush.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -92,14 +100,15 @@ Open (each with its figure in `signoff/pending`):
   first flop, and one data pin at 0.3295 ns of slew against 0.32 ns. Both need cells added on the
   routed database; the rerouting ECO that added them stopped in the router (DRT-1231 on a pin of a
   net it had not touched).
-- The top (R14): port-register skew 51.6 ps at FF against 50 ps (5 of 477 port registers; SS and
-  TT pass), since the routed ECO judges port registers at the slow corner only. Three repair cells
-  put in at global routing lie beyond 20 um of a whole spare kit (farthest 26.5 um). The far
-  groups' shared delay chain still leaves groups 60 to 130 ps after the top's registers on the
-  tree's estimate.
-- The routed ECO repairs by Vt swaps only. Its rerouting path, for new cells, stops in the router
-  (DRT-1231); rerouting the nets beside the new cells did not avoid it, and making the access
-  points again left the router 5,900 violations (R10); that path is not committed.
+- Flat timing across the hierarchy (R15): setup -29.7 ps at SS on the top's paths from
+  `fill_req_ready` into the fill-port registers (R14 +2.3 ps). The ECO's clock swaps that brought
+  those registers within 50 ps of the mean at FF clock them about 30 ps earlier at SS, and flat
+  timing counts the input budget from the mean over every register of the CCU. The registers are
+  late at FF because their leaf hangs behind a long wire; the tree stage should give them a leaf
+  that avoids it. The far groups' shared delay chain still leaves groups 60 to 130 ps after the
+  top's registers on the tree's estimate.
+- The top's whole sign-off run of R15 is on the partitions' R13 views. It has not been run with
+  the central partition's R15 database.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
@@ -161,9 +170,12 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 Each flow stage runs in a fresh OpenROAD session and leaves a database; a stage runs again when
 the content of its inputs changes, not their dates. Detailed routing is pinned to 8 threads
 (`ROUTE_THREADS`), so that its results repeat.
-The routed ECO (`ECO_REPAIR`) repairs setup, and slew on nets over the limit, by swapping LVT
-cells for their SLVT twins, with no rerouting (`swap`, the default); `1` also adds cells and
-reroutes, and `0` keeps the routed database.
+The routed ECO (`ECO_REPAIR`) first swaps LVT cells for their SLVT twins, which share outline and
+pins, to repair setup, slew and late port registers without rerouting. Where misses are left
+after the swaps (hold, slew, a late port register, a cell beyond a spare kit's reach), it adds or
+moves cells and reroutes their nets and those of the cells beside them, with the old fillers put
+back (`auto`, the default). `swap` stops after the swaps, `1` goes to the rerouting repair at
+once, and `0` keeps the routed database.
 
 Results go to `build/`, which is not committed.
 
