@@ -131,8 +131,76 @@ same pin as in R13::
    [INFO DRT-0199]   Number of violations = 968.
    [ERROR DRT-1231] Pin g_queue\[3\].u_queue.pick_tag\[1\]$_DFFE_PP_/SE does not have access point
 
-So the central partition reroutes every net on its guides
-(``ECO_REROUTE=all``).
+The second try, in a work tree of d68d35b, takes out every wire after the
+repair and routes the partition again on its guides
+(``ECO_REROUTE=all``). The repair added one hold buffer on the
+``scan_in[1]`` path, three slew buffers and a clock buffer for the far
+sinks of one slow leaf, and moved two wire buffers into a kit's reach::
+
+   ECO ccu_central: clock round 0, 9 port registers late, 9 clock buffers to SLVT, hold 2.0 ps
+   ECO ccu_central: clock round 1 taken back, hold -11.5 ps with its 8 swaps
+   ECO ccu_central: 12 misses left after the swaps, repaired with rerouting
+   ECO ccu_central: wire14090 moved from 19.9 um to 17.9 um of a whole kit
+   ECO ccu_central: every wire taken out, 38606 nets rerouted on their guides
+   [INFO DRT-0199]   Number of violations = 13844.
+   [INFO DRT-0199]   Number of violations = 0.
+   ROUTE ccu_central: 0 router violations after the ECO
+   TIMING ccu_central eco after ss setup WNS 1.7 ps, hold WNS 27.7 ps
+   TIMING ccu_central eco after ff setup WNS 257.8 ps, hold WNS 6.6 ps
+   CLOCK ccu_central eco after: 10 port registers more than 40 ps after the mean and 0 before it (worst 54.6 ps)
+
+The router took nine passes, and the stage 9,410 s with the top's sign-off
+and CI running beside it. The sign-off run on the result, whole (the
+recorded run is a second one on the same database, since the first one's
+rows were lost in the work tree)::
+
+   SIGNOFF FAIL ccu_central (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   fail port_skew/func/FF/clk: 0.051761 ns (at most 0.05), u_registers.preload_running$_SDFF_PN0_/CLK at 0.2664, mean 0.2146; 2 of 1559 port registers over
+
+It is FAIL because the pending list had no row for the clocks; the row now
+stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13
+     - R15
+   * - Setup SS / TT / FF (ps)
+     - +6.1 / +213.2 / +256.1
+     - +1.7 / +204.1 / +257.1
+   * - Hold SS / TT / FF (ps)
+     - -0.37 (miss) / +10.5 / +5.3
+     - +27.7 / +19.2 / +6.6
+   * - Worst slew against 0.32 ns
+     - 0.3295 ns (miss)
+     - passes
+   * - Port-register skew SS / TT / FF (ps)
+     - 37.4 / 41.5 / 47.9
+     - 47.6 / 49.9 / 51.8 (miss)
+   * - Clock slew at TT (ps)
+     - 57.0
+     - 58.1
+   * - Farthest cell from a whole kit (um)
+     - 19.9
+     - 17.9
+   * - Static drop, worst rail
+     - 1.02%
+     - 1.02%
+
+The hold and slew misses are gone, and DRC, LVS and routing pass. The full
+reroute moved clock wires after the ECO's clock swaps, and the latest port
+register (``u_registers.preload_running``, on the leaf that the ECO splits)
+ends 1.8 ps over at FF. One more round of the clock swaps on the rerouted
+database was tried (the stage taken up at that step): it swapped ten more
+clock buffers, left setup at -4.9 ps at SS and a port register 51.8 ps
+early, so it was taken back and is not in the flow. The own layout checks
+(SLVT 0.36%, kits 0.90% of cell area, drop 1.02% against the 1.5% share)
+and the floorplan check pass.
+
+Flat timing with this central partition, the R13 quadrant and the R15 top
+reads the same setup miss on the top's fill-port inputs (-29.6 ps at SS);
+the partitions' own paths pass.
 
 ``make signoff`` from an empty build folder
 ===========================================
@@ -144,3 +212,5 @@ the central ECO would have needed more than the machine's 47 GB. It has
 still not run end to end.
 
 .. image:: images/ccu_top_r15.png
+
+.. image:: images/ccu_central_r15.png

@@ -278,6 +278,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,402.3
      - 78.4%
+   * - R15
+     - d68d35b
+     - ccu_central
+     - routed ECO with a whole reroute, GDS, whole sign-off run (FAIL on port-register skew at FF)
+     - +1.7
+     - 0.0
+     - +6.6 at FF, +27.7 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 5,121.2
+     - 56.0%
 
 Records:
 

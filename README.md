@@ -19,8 +19,9 @@ the port buffers in the strips along the north and south edges.
 
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
 has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
-partition ends SIGNOFF OPEN on two small misses (R13: hold -0.37 ps at SS on one scan-in path and
-one data pin at 0.3295 ns of slew against 0.32 ns); its clocks now pass. The top, built on the
+partition's R13 hold and slew misses are repaired by the rerouting ECO of R15, which routes it
+again whole; its sign-off run now misses only port-register skew at FF, by 1.8 ps (51.8 ps, ending
+SIGNOFF FAIL since its pending list lacked that row, which now stands). The top, built on the
 R13 views and repaired by the routed ECO of R15, ends SIGNOFF OPEN with 28 checks passed; its only
 open check is levels, which follows the central partition. Our own flat timing across the
 hierarchy misses setup at SS on the top's fill-port input paths (R15: -29.7 ps), the price of the
@@ -28,9 +29,11 @@ clock swaps that brought port-register skew at FF within 50 ps. Figures come fro
 and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
 `runs/r15_routed_eco_corners_and_reach.rst`):
 
-- ccu_quadrant and ccu_central: R13, rebuilt from synthesis, placement with the scripts of b3033b0,
-  tree to GDS, views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's
-  branch of the tree stage and moves the port-register tracing into a file of its own.
+- ccu_quadrant: R13, rebuilt from synthesis, placement with the scripts of b3033b0, tree to GDS,
+  views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's branch of the
+  tree stage and moves the port-register tracing into a file of its own.
+- ccu_central: R13 to routing as above; R15, the routed ECO with a whole reroute, views and
+  sign-off with the scripts of d68d35b and the pending list of 6951839.
 - ccu_top: R14, from synthesis to routing with the scripts of 5c502bc on the partitions' R13
   views; R15, the routed ECO, views and sign-off with the scripts of aeaa3db. Later commits change
   the ECO's gap filling only where a macro splits a row, and add the whole-level reroute, which
@@ -39,8 +42,8 @@ and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +6.1 ps; top +3.1 ps (TT +107.6, FF +163.1) | R13, R15 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +5.3 ps at FF, -0.37 ps at SS (miss, one scan-in path); top +13.1 ps at FF, +26.9 ps at SS (R11: -4.8 ps at SS) | R13, R15 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +1.7 ps; top +3.1 ps (TT +107.6, FF +163.1) | R13, R15 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +6.6 ps at FF, +27.7 ps at SS (R13: -0.37 ps at SS, miss); top +13.1 ps at FF, +26.9 ps at SS (R11: -4.8 ps at SS) | R13, R15 sign-off |
 | Flat timing across the hierarchy | same limits | setup -29.7 ps at SS in func mode (miss, the top's paths from `fill_req_ready` into the fill-port registers; R14 +2.3 ps); hold +21.9 ps at SS and +5.3 ps at FF; shift mode passes | R15 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
@@ -54,8 +57,8 @@ and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
 | Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R15 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 19.9 um; top 3.52%, 18.0 um (R14: 26.5 um, miss), after the routed ECO moved three repair cells into reach | R13, R15 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 47.9 ps at FF (R10: 75.0 ps, miss) and 57.0 ps (R10: 62.6 ps, miss); top 43.7 ps at FF, 29.3 ps at SS (R14: 51.6 ps at FF, miss) and 40.2 ps | R13, R15 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.52%, 18.0 um (R14: 26.5 um, miss), after the routed ECO moved three repair cells into reach | R13, R15 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 51.8 ps at FF (miss, 2 of 1,559 port registers; R13 47.9 ps) and 58.1 ps; top 43.7 ps at FF, 29.3 ps at SS (R14: 51.6 ps at FF, miss) and 40.2 ps | R13, R15 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,818 scan flops on exactly one chain | R15 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
 | Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.9 mW for the whole CCU (the partitions at their own runs' power) | R13, R15 sign-off |
@@ -73,9 +76,10 @@ Closed:
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
   on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
 - The quadrant partition: SIGNOFF PASS, and its own layout checks pass (R13).
-- The central partition's clocks: port-register skew 47.9 ps at the worst corner and clock slew
-  57.0 ps (R13; R10 75.0 ps and 62.6 ps), by the tree's measuring round and the routed ECO's clock
-  swaps. Its own layout checks pass.
+- The central partition's hold and slew (R15: hold +27.7 ps at SS and +6.6 ps at FF, no slew miss;
+  R13 -0.37 ps and 0.3295 ns), by the routed ECO's hold buffer and slew buffers and a whole
+  reroute on the guides, which the router closed in nine passes where rerouting the changed nets
+  alone stopped with DRT-1231. Its own layout checks pass.
 - Hold repair moved to the tree stage: the central partition's global routing took 15 minutes
   (R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
@@ -96,10 +100,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The central partition (R13): hold -0.37 ps at SS on one path from `scan_in[1]` to its chain's
-  first flop, and one data pin at 0.3295 ns of slew against 0.32 ns. Both need cells added on the
-  routed database; the rerouting ECO that added them stopped in the router (DRT-1231 on a pin of a
-  net it had not touched).
+- The central partition (R15): port-register skew 51.8 ps at FF against 50 ps (2 of 1,559 port
+  registers; SS 47.6 ps and TT 49.9 ps pass; R13 47.9 ps). The whole reroute moved clock wires
+  after the ECO's clock swaps; one more round of swaps after the reroute broke setup and was taken
+  back. The top's whole run has not yet been made with this database, so its levels check still
+  reads R13's OPEN run.
 - Flat timing across the hierarchy (R15): setup -29.7 ps at SS on the top's paths from
   `fill_req_ready` into the fill-port registers (R14 +2.3 ps). The ECO's clock swaps that brought
   those registers within 50 ps of the mean at FF clock them about 30 ps earlier at SS, and flat
@@ -107,15 +112,14 @@ Open (each with its figure in `signoff/pending`):
   late at FF because their leaf hangs behind a long wire; the tree stage should give them a leaf
   that avoids it. The far groups' shared delay chain still leaves groups 60 to 130 ps after the
   top's registers on the tree's estimate.
-- The top's whole sign-off run of R15 is on the partitions' R13 views. It has not been run with
-  the central partition's R15 database.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
   bank; the interface sets no bound, and the central partition bounds the wait to two batches.
 - `make signoff` has not been run end to end. R12 started it from an empty build folder and ran
-  out of session time in the central partition's detailed routing. In R13 the partitions were
+  out of session time in the central partition's detailed routing; R15 started it again and
+  stopped it after the tree stage, to keep memory for the ECO runs. In R13 the partitions were
   rebuilt from synthesis through make targets in work trees, side by side, to views in about three
   hours (the central partition's global routing now takes 15 minutes, its detailed routing 100);
   the top and the sign-off runs come on top of that.
