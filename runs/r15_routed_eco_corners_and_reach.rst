@@ -150,15 +150,17 @@ sinks of one slow leaf, and moved two wire buffers into a kit's reach::
    CLOCK ccu_central eco after: 10 port registers more than 40 ps after the mean and 0 before it (worst 54.6 ps)
 
 The router took nine passes, and the stage 9,410 s with the top's sign-off
-and CI running beside it. The sign-off run on the result, whole (the
-recorded run is a second one on the same database, since the first one's
-rows were lost in the work tree)::
+and CI running beside it. The first whole sign-off run on the result, with
+R13's central rows taken out of the pending list, ended::
 
    SIGNOFF FAIL ccu_central (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    fail port_skew/func/FF/clk: 0.051761 ns (at most 0.05), u_registers.preload_running$_SDFF_PN0_/CLK at 0.2664, mean 0.2146; 2 of 1559 port registers over
 
-It is FAIL because the pending list had no row for the clocks; the row now
-stands.
+The recorded run is a second whole run on the same database, with the
+pending list of 6951839, which holds a row for that skew. It gives the same
+figures and ends::
+
+   SIGNOFF OPEN ccu_central (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -20,8 +20,8 @@ the port buffers in the strips along the north and south edges.
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
 has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
 partition's R13 hold and slew misses are repaired by the rerouting ECO of R15, which routes it
-again whole; its sign-off run now misses only port-register skew at FF, by 1.8 ps (51.8 ps, ending
-SIGNOFF FAIL since its pending list lacked that row, which now stands). The top, built on the
+again whole; its recorded sign-off run ends SIGNOFF OPEN on port-register skew at FF alone, 1.8 ps over
+(51.8 ps). The top, built on the
 R13 views and repaired by the routed ECO of R15, ends SIGNOFF OPEN with 28 checks passed; its only
 open check is levels, which follows the central partition. Our own flat timing across the
 hierarchy misses setup at SS on the top's fill-port input paths (R15: -29.7 ps), the price of the
