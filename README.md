@@ -47,7 +47,7 @@ and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
 | Flat timing across the hierarchy | same limits | setup -29.7 ps at SS in func mode (miss, the top's paths from `fill_req_ready` into the fill-port registers; R14 +2.3 ps); hold +21.9 ps at SS and +5.3 ps at FF; shift mode passes | R15 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: DRC, routing and LVS pass (R15), routing and LVS clean (R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on, routing and LVS clean (R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231 in R13, central R15 passes); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
 | Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.66% after routing | R13, R15 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R13 sign-off |
