@@ -15,6 +15,12 @@ ECO_REPAIR ?= auto
 ECO_REROUTE_ccu_quadrant ?= touched
 ECO_REROUTE_ccu_central ?= all
 ECO_REROUTE_ccu_top ?= touched
+# Setup slack at SS held on paths from input ports, in ps. Flat timing
+# measures the top's input budgets from a register some 33 ps later than the
+# top alone does.
+ECO_INPUT_SETUP_MARGIN_ccu_quadrant ?= 0
+ECO_INPUT_SETUP_MARGIN_ccu_central ?= 0
+ECO_INPUT_SETUP_MARGIN_ccu_top ?= 40
 SDC_DIR ?= constraints
 ABSTRACT_STAGE ?= final
 BLOCKS := ccu_quadrant ccu_central
@@ -133,7 +139,7 @@ $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 
 $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/eco.tcl))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
-	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
+	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs

@@ -33,6 +33,19 @@ extract_apart $out/route.odb before
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
 
+# INPUT PATHS
+# Flat timing measures the input budgets from the register nearest the mean
+# over every register, the partitions' included. On the top that register
+# came 33 ps after the top's own at SS (R15: 679.9 against 647.2 ps), so
+# fill_req_ready missed setup there by 29.7 ps while the top alone read
+# +3.1 ps. ECO_INPUT_SETUP_MARGIN holds the paths from input ports to that
+# much setup slack at SS.
+set input_setup_margin [expr {[info exists ::env(ECO_INPUT_SETUP_MARGIN)] ? $::env(ECO_INPUT_SETUP_MARGIN) : 0.0}]
+proc short_input_paths {} {
+  find_timing_paths -path_delay max -corner ss -from [all_inputs -no_clocks] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $::input_setup_margin
+}
+
 # ROUTED TIMING AND DESIGN RULES
 # Hold and slew are judged with the scan enable free, as shift mode sees them.
 # Hold is held to 4 ps, because sign-off read an input port's hold path in
@@ -73,6 +86,11 @@ proc routed_misses { label } {
     $::level $label $late $::port_late_limit $early $worst]
   set misses [expr {$misses + $late}]
   set_case_analysis 0 [get_ports scan_enable]
+  if { $::input_setup_margin > 0 } {
+    set short [llength [short_input_paths]]
+    puts [format "INPUTS %s eco %s: %d endpoints of input ports under %.0f ps of setup at SS" $::level $label $short $::input_setup_margin]
+    set misses [expr {$misses + $short}]
+  }
   set far [llength [beyond_kits]]
   puts "SPARES $::level eco $label: $far cells beyond $::kit_reach_target um of a whole kit"
   return [expr {$misses + $far}]
@@ -149,9 +167,8 @@ proc clock_arrivals { inst } {
   return [lsort -real -decreasing $arrivals]
 }
 
-# Each port register with its latest and its earliest offset from the mean
-# over the corners.
-proc port_register_offsets {} {
+# The mean clock arrival over all registers at each corner, latest first.
+proc register_means {} {
   # The path iterator reads arrivals as they stand, so timing is brought up
   # to date first.
   sta::worst_slack -max -corner [lindex $::corners 0]
@@ -165,7 +182,13 @@ proc port_register_offsets {} {
     incr count
   }
   if { $count == 0 } { error "no register has a clock arrival" }
-  set means [lmap sum $sums {expr {$sum / $count}}]
+  return [lmap sum $sums {expr {$sum / $count}}]
+}
+
+# Each port register with its latest and its earliest offset from the mean
+# over the corners.
+proc port_register_offsets {} {
+  set means [register_means]
   set offsets {}
   foreach inst $::port_registers {
     set shifts [lmap arrival [clock_arrivals $inst] mean $means {expr {$arrival - $mean}}]
@@ -556,6 +579,87 @@ foreach net [slow_clock_nets] {
   puts "ECO $level: $name takes [llength $far] sinks of [$net getName] more than 15 um from [$driver getName]"
 }
 set_case_analysis 0 [get_ports scan_enable]
+
+# Late port registers far from their leaf move to the sibling leaf (on the
+# same parent net) within 15 um whose registers arrive earliest, when those
+# arrive earlier than the register does. In the central partition
+# u_registers.preload_running sat 49 um from its leaf buffer and 51.8 ps
+# after the mean at FF, 10 um from a sibling leaf whose registers read
+# 41 ps (R15).
+proc latest_offset { net means } {
+  set worst {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if { [$term getIoType] != "INPUT" || ![string match SDF* [[$inst getMaster] getName]] } { continue }
+    set arrivals [clock_arrivals $inst]
+    if { $arrivals == {} } { continue }
+    set offset [tcl::mathfunc::max {*}[lmap arrival $arrivals mean $means {expr {$arrival - $mean}}]]
+    if { $worst == {} || $offset > $worst } { set worst $offset }
+  }
+  return $worst
+}
+set means [register_means]
+foreach {inst latest earliest} [port_register_offsets] {
+  if { $latest <= $port_late_limit } { continue }
+  set term [$inst findITerm CLK]
+  set leaf [[[$term getNet] getFirstOutput] getInst]
+  lassign [cell_centre $inst] x y
+  lassign [cell_centre $leaf] leaf_x leaf_y
+  set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  if { $reach <= 15 } { continue }
+  set best {}
+  set best_offset [expr {$latest - 2.0}]
+  foreach sibling_term [[[$leaf findITerm A] getNet] getITerms] {
+    set sibling [$sibling_term getInst]
+    if { $sibling == $leaf || [$sibling_term getIoType] != "INPUT" || ![string match BUF* [[$sibling getMaster] getName]] } { continue }
+    lassign [cell_centre $sibling] sibling_x sibling_y
+    if { abs($x - $sibling_x) + abs($y - $sibling_y) > 15 } { continue }
+    set offset [latest_offset [[$sibling findITerm Y] getNet] $means]
+    if { $offset != {} && $offset < $best_offset } {
+      set best $sibling
+      set best_offset $offset
+    }
+  }
+  if { $best == {} } {
+    puts [format "ECO %s: %s is %.1f um from its leaf and %.1f ps late, with no earlier sibling leaf within 15 um" \
+      $level [$inst getName] $reach $latest]
+    continue
+  }
+  $term disconnect
+  $term connect [[$best findITerm Y] getNet]
+  puts [format "ECO %s: %s (%.1f ps late) moves from %s, %.1f um away, to %s, whose registers are %.1f ps late" \
+    $level [$inst getName] $latest [$leaf getName] $reach [$best getName] $best_offset]
+}
+
+# Hold buffers on input paths under the margin come out, and the hold repair
+# below puts back only the delay that hold needs. Those on fill_req_ready
+# went in when the fill-port registers were late at FF (R14). The clock
+# swaps made them earlier, which left 39 to 50 ps of hold at FF and 124 ps
+# of delay at SS (R15).
+if { $input_setup_margin > 0 } {
+  set hold_buffers [dict create]
+  set short_ends [short_input_paths]
+  foreach end $short_ends {
+    foreach pin [[$end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if { $term == "NULL" || $term == "" } { continue }
+      set inst [$term getInst]
+      if { [string match HB* [[$inst getMaster] getName]] } { dict set hold_buffers [$inst getName] $inst }
+    }
+  }
+  if { [dict size $hold_buffers] > 0 } {
+    set count_before [llength [$block getInsts]]
+    remove_buffers {*}[dict keys $hold_buffers]
+    foreach name [dict keys $hold_buffers] {
+      if { [$block findInst $name] != "NULL" } { error "ECO $level: hold buffer $name was not removed" }
+    }
+    if { [llength [$block getInsts]] != $count_before - [dict size $hold_buffers] } {
+      error "ECO $level: removing [dict size $hold_buffers] hold buffers took [expr {$count_before - [llength [$block getInsts]]}] cells"
+    }
+  }
+  puts [format "ECO %s: %d hold buffers taken off %d input paths under %.0f ps at SS" \
+    $level [dict size $hold_buffers] [llength $short_ends] $input_setup_margin]
+}
 
 # Slew and capacitance, the scan enable's tree included.
 unset_case_analysis [get_ports scan_enable]
