@@ -1327,13 +1327,22 @@ layout at SS and at FF, and one more than 40 ps after the mean at either
 corner gets the buffers of its clock path swapped to their SLVT twins from
 the leaf up. Both corners are needed because a clock path with a long wire
 keeps its wire delay at FF while the cell-bound paths that set the mean get
-faster, so such a register can pass at SS and miss at FF. On the top, a partition
+faster, so such a register can pass at SS and miss at FF. A late port
+register more than 15 µm from its leaf buffer moves instead to a sibling leaf
+within 15 µm whose registers arrive earlier. On the top, a partition
 or far group that comes out later than its registers by more than half a
 delay stage loses delay buffers from its own chain.
 
 A partition's timing view gives its hold checks without the 5% derate on its
 own tree, which flat timing applies, so the top repairs hold with 20 ps more
 uncertainty at the partitions' clock pins.
+
+Flat timing measures the top's input budgets from the register nearest the
+mean over every register, the partitions' included, and that register is
+clocked about 33 ps after the top's own reference at SS. The top's routed
+ECO therefore holds paths from input ports to 40 ps of setup slack at SS. It
+takes the hold buffers off such paths, and the hold repair that follows puts
+back only the delay that hold needs.
 
 Vt plan
 =======

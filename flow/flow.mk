@@ -71,11 +71,12 @@ REPAIR_CORNERS := ss ff
 # A stage reruns when the content of its inputs changes, not their dates, so
 # that a fresh checkout reuses a build folder that matches it. Each stage
 # keeps an md5 list of its inputs and depends on that list only; the inputs
-# themselves are made first as order-only prerequisites.
+# themselves are made first as order-only prerequisites. A stage's settings
+# from this file, where given, are listed too.
 define STAMP
 $(FLOW_OUT)/$(1)/$(2).inputs: flow-always | $(3)
 	@mkdir -p $$(@D)
-	@md5sum $(3) | sed 's| $(CURDIR)/| |; s| $(FLOW_OUT)/| FLOW_OUT/|' > $$@.new
+	@{ md5sum $(3) | sed 's| $(CURDIR)/| |; s| $(FLOW_OUT)/| FLOW_OUT/|'; $(if $(4),echo '$(strip $(4))';) } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
@@ -137,7 +138,8 @@ $(eval $(call STAMP,$(1),route,$(FLOW_OUT)/$(1)/grt.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),detail_route,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/eco.tcl))
+$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/eco.tcl,\
+  settings DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1))))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
