@@ -631,34 +631,55 @@ foreach {inst latest earliest} [port_register_offsets] {
     $level [$inst getName] $latest [$leaf getName] $reach [$best getName] $best_offset]
 }
 
-# Hold buffers on input paths under the margin come out, and the hold repair
-# below puts back only the delay that hold needs. Those on fill_req_ready
-# went in when the fill-port registers were late at FF (R14). The clock
-# swaps made them earlier, which left 39 to 50 ps of hold at FF and 124 ps
-# of delay at SS (R15).
+# Hold buffers with 10 ps of hold to spare come off input paths under the
+# margin, and the hold repair below puts back only the delay that hold
+# needs. Those on fill_req_ready went in when the fill-port registers were
+# late at FF (R14). The clock swaps made them earlier, which left 39 to
+# 50 ps of hold at FF and 124 ps of delay at SS (R15). The buffers are taken
+# out by hand, since remove_buffers stopped global routing's incremental
+# mode with GRT-0703 here.
+proc remove_hold_buffer { inst } {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  if { [llength [$input_net getBTerms]] > 0 || [llength [$output_net getBTerms]] > 0 } { return 0 }
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if { [$term getInst] != $inst } { lappend loads $term }
+  }
+  $input disconnect
+  $output disconnect
+  foreach term $loads {
+    $term disconnect
+    $term connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
 if { $input_setup_margin > 0 } {
   set hold_buffers [dict create]
   set short_ends [short_input_paths]
+  unset_case_analysis [get_ports scan_enable]
   foreach end $short_ends {
     foreach pin [[$end path] pins] {
       set term [sta::sta_to_db_pin $pin]
       if { $term == "NULL" || $term == "" } { continue }
       set inst [$term getInst]
-      if { [string match HB* [[$inst getMaster] getName]] } { dict set hold_buffers [$inst getName] $inst }
+      if { ![string match HB* [[$inst getMaster] getName]] || [dict exists $hold_buffers [$inst getName]] } { continue }
+      if { [get_property [sta::find_pin [$inst getName]/Y] slack_min] >= $hold_target + 10.0 } {
+        dict set hold_buffers [$inst getName] $inst
+      }
     }
   }
-  if { [dict size $hold_buffers] > 0 } {
-    set count_before [llength [$block getInsts]]
-    remove_buffers {*}[dict keys $hold_buffers]
-    foreach name [dict keys $hold_buffers] {
-      if { [$block findInst $name] != "NULL" } { error "ECO $level: hold buffer $name was not removed" }
-    }
-    if { [llength [$block getInsts]] != $count_before - [dict size $hold_buffers] } {
-      error "ECO $level: removing [dict size $hold_buffers] hold buffers took [expr {$count_before - [llength [$block getInsts]]}] cells"
-    }
+  set_case_analysis 0 [get_ports scan_enable]
+  set removed 0
+  dict for {name inst} $hold_buffers {
+    incr removed [remove_hold_buffer $inst]
   }
   puts [format "ECO %s: %d hold buffers taken off %d input paths under %.0f ps at SS" \
-    $level [dict size $hold_buffers] [llength $short_ends] $input_setup_margin]
+    $level $removed [llength $short_ends] $input_setup_margin]
 }
 
 # Slew and capacitance, the scan enable's tree included.
