@@ -659,27 +659,31 @@ proc remove_hold_buffer { inst } {
   return 1
 }
 if { $input_setup_margin > 0 } {
-  set hold_buffers [dict create]
+  # The paths are read to the end before the timing changes, since a
+  # timing update frees them.
+  set candidates [dict create]
   set short_ends [short_input_paths]
-  unset_case_analysis [get_ports scan_enable]
   foreach end $short_ends {
     foreach pin [[$end path] pins] {
       set term [sta::sta_to_db_pin $pin]
       if { $term == "NULL" || $term == "" } { continue }
       set inst [$term getInst]
-      if { ![string match HB* [[$inst getMaster] getName]] || [dict exists $hold_buffers [$inst getName]] } { continue }
-      if { [get_property [sta::find_pin [$inst getName]/Y] slack_min] >= $hold_target + 10.0 } {
-        dict set hold_buffers [$inst getName] $inst
-      }
+      if { [string match HB* [[$inst getMaster] getName]] } { dict set candidates [$inst getName] $inst }
     }
+  }
+  set short_count [llength $short_ends]
+  set hold_buffers {}
+  unset_case_analysis [get_ports scan_enable]
+  dict for {name inst} $candidates {
+    if { [get_property [sta::find_pin $name/Y] slack_min] >= $hold_target + 10.0 } { lappend hold_buffers $inst }
   }
   set_case_analysis 0 [get_ports scan_enable]
   set removed 0
-  dict for {name inst} $hold_buffers {
+  foreach inst $hold_buffers {
     incr removed [remove_hold_buffer $inst]
   }
   puts [format "ECO %s: %d hold buffers taken off %d input paths under %.0f ps at SS" \
-    $level $removed [llength $short_ends] $input_setup_margin]
+    $level $removed $short_count $input_setup_margin]
 }
 
 # Slew and capacitance, the scan enable's tree included.
