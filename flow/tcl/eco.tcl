@@ -587,6 +587,8 @@ set_case_analysis 0 [get_ports scan_enable]
 # after the mean at FF, 10 um from a sibling leaf whose registers read
 # 41 ps (R15).
 proc latest_offset { net means } {
+  # A register moved before this one leaves the arrivals out of date.
+  sta::worst_slack -max -corner [lindex $::corners 0]
   set worst {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
