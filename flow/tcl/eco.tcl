@@ -633,19 +633,22 @@ foreach {inst latest earliest} [port_register_offsets] {
     $level [$inst getName] $latest [$leaf getName] $reach [$best getName] $best_offset]
 }
 
-# Hold buffers with 10 ps of hold to spare come off input paths under the
-# margin, and the hold repair below puts back only the delay that hold
-# needs. Those on fill_req_ready went in when the fill-port registers were
-# late at FF (R14). The clock swaps made them earlier, which left 39 to
-# 50 ps of hold at FF and 124 ps of delay at SS (R15). The buffers are taken
-# out by hand, since remove_buffers stopped global routing's incremental
-# mode with GRT-0703 here.
-proc remove_hold_buffer { inst } {
+# Hold buffers come off input paths under the margin one at a time, each
+# kept out only while every pin it drove keeps 3 ps of hold over the target
+# at both corners. The changed nets have no wires yet, so this reads hold a
+# little low. Those on fill_req_ready went in when the fill-port registers
+# were late at FF (R14). The clock swaps made them earlier, which left 39 to
+# 50 ps of hold at FF and 124 ps of delay at SS (R15). Taking off every such
+# buffer at once and leaving hold to the repair below put slower ones back
+# on cfg_valid and missed setup by 3.0 ps (R16). The buffers are taken out
+# by hand, since remove_buffers stopped global routing's incremental mode
+# with GRT-0703.
+proc detach_buffer { inst } {
   set input [$inst findITerm A]
   set output [$inst findITerm Y]
   set input_net [$input getNet]
   set output_net [$output getNet]
-  if { [llength [$input_net getBTerms]] > 0 || [llength [$output_net getBTerms]] > 0 } { return 0 }
+  if { [llength [$input_net getBTerms]] > 0 || [llength [$output_net getBTerms]] > 0 } { return {} }
   set loads {}
   foreach term [$output_net getITerms] {
     if { [$term getInst] != $inst } { lappend loads $term }
@@ -656,9 +659,16 @@ proc remove_hold_buffer { inst } {
     $term disconnect
     $term connect $input_net
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  return 1
+  return [list $input_net $output_net $loads]
+}
+proc attach_buffer { inst detached } {
+  lassign $detached input_net output_net loads
+  foreach term $loads {
+    $term disconnect
+    $term connect $output_net
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
 }
 if { $input_setup_margin > 0 } {
   # The paths are read to the end before the timing changes, since a
@@ -674,16 +684,32 @@ if { $input_setup_margin > 0 } {
     }
   }
   set short_count [llength $short_ends]
-  set hold_buffers {}
   unset_case_analysis [get_ports scan_enable]
+  set ranked {}
   dict for {name inst} $candidates {
-    if { [get_property [sta::find_pin $name/Y] slack_min] >= $hold_target + 10.0 } { lappend hold_buffers $inst }
+    lappend ranked [list [get_property [sta::find_pin $name/Y] slack_min] $name $inst]
+  }
+  set removed 0
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry slack_before name inst
+    if { $slack_before < $hold_target + 3.0 } { break }
+    set detached [detach_buffer $inst]
+    if { $detached == {} } { continue }
+    set slack_after 1e30
+    foreach term [lindex $detached 2] {
+      set slack_after [expr {min($slack_after, [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slack_min])}]
+    }
+    if { $slack_after < $hold_target + 3.0 } {
+      attach_buffer $inst $detached
+      puts [format "ECO %s: hold buffer %s stays, %.1f ps of hold without it" $level $name $slack_after]
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy [lindex $detached 1]
+    incr removed
+    puts [format "ECO %s: hold buffer %s taken off, hold %.1f ps before and %.1f ps after" $level $name $slack_before $slack_after]
   }
   set_case_analysis 0 [get_ports scan_enable]
-  set removed 0
-  foreach inst $hold_buffers {
-    incr removed [remove_hold_buffer $inst]
-  }
   puts [format "ECO %s: %d hold buffers taken off %d input paths under %.0f ps at SS" \
     $level $removed $short_count $input_setup_margin]
 }
