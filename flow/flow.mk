@@ -84,7 +84,7 @@ SCAN_TCL := flow/tcl/scan_insert.tcl flow/tcl/scan_stitch.tcl flow/tcl/scan_enab
 LEVEL_SOURCES = $(RTL_COMMON) $$(RTL_$(1)) $(SDC_DIR)/$(1)_func.sdc flow/orfs/$(1).mk flow/orfs/common.mk flow/orfs/synth.tcl
 
 define LEVEL_RULES
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) close-$(1) final-$(1) gds-$(1)
 synth-$(1): $(FLOW_OUT)/$(1)/synth.v
 floorplan-$(1): $(FLOW_OUT)/$(1)/floorplan.odb
 pdn-$(1): $(FLOW_OUT)/$(1)/pdn.odb
@@ -94,6 +94,7 @@ cts-$(1): $(FLOW_OUT)/$(1)/cts.odb
 grt-$(1): $(FLOW_OUT)/$(1)/grt.odb
 route-$(1): $(FLOW_OUT)/$(1)/route.odb
 eco-$(1): $(FLOW_OUT)/$(1)/eco.odb
+close-$(1): $(FLOW_OUT)/$(1)/close.odb
 final-$(1): $(FLOW_OUT)/$(1)/final.odb
 gds-$(1): $(FLOW_OUT)/$(1)/final.gds
 
@@ -143,7 +144,11 @@ $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/final.tcl))
+$(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/extract.tcl flow/tcl/close.tcl))
+$(FLOW_OUT)/$(1)/close.odb: $(FLOW_OUT)/$(1)/close.inputs
+	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),close)
+
+$(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/close.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs
 	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),final)
 $(FLOW_OUT)/$(1)/final.spef $(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/final.odb ;

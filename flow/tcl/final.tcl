@@ -1,6 +1,6 @@
 source flow/tcl/setup.tcl
 set ::clock_tree_built 1
-load_design $out/eco.odb
+load_design $out/close.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,88 @@
+source flow/tcl/setup.tcl
+set ::clock_tree_built 1
+
+# EXTRACTION
+# In a session of its own, as in the ECO stage, since extraction drops the
+# router's patches from the database in memory.
+set spef $out/close.spef
+set ::env(EXTRACT_DB) $out/eco.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -exit -no_init -threads [ord::thread_count] -log $out/close_extract.log flow/tcl/extract.tcl
+if { ![file exists $spef] } {
+  error "extraction of $out/eco.odb wrote no $spef"
+}
+load_design $out/eco.odb
+set block [ord::get_db_block]
+foreach view_corner $corners {
+  read_spef -corner $view_corner $spef
+}
+read_sdc [sdc_file func]
+set_propagated_clock [all_clocks]
+
+proc hold_worst {} {
+  unset_case_analysis [get_ports scan_enable]
+  set worst [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+  set_case_analysis 0 [get_ports scan_enable]
+  return $worst
+}
+
+# CLOSING SWAPS
+# A whole reroute moves setup by a few ps either way: the central partition
+# read +1.7 ps at SS after the routed ECO of R15 and -1.3 ps after the same
+# repair in R16. Every LVT cell on the data path to an endpoint under 2 ps at
+# SS takes its SLVT twin, which has the same outline and pins, so every wire
+# stands. Clock cells are left alone, because clock swaps after a reroute
+# broke setup in R15. A round that takes hold under 4 ps, or lower than it
+# was, is taken back.
+set hold_target 4.0
+set db [ord::get_db]
+set setup_before [sta::worst_slack -max -corner ss]
+set hold_before [hold_worst]
+puts [format "CLOSE %s: setup WNS %.1f ps at SS, hold WNS %.1f ps" $level $setup_before $hold_before]
+set swapped 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 -slack_max 2.0]
+  if { $ends == {} } { break }
+  set changed {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if { $term == "NULL" || $term == "" } { continue }
+      if { [[$term getNet] getSigType] == "CLOCK" } { continue }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
+      set twin [$db findMaster [string range $master 0 end-1]SL]
+      if { $twin == "NULL" } { continue }
+      lappend changed [list $inst $master]
+      $inst swapMaster $twin
+    }
+  }
+  if { $changed == {} } { break }
+  set hold [hold_worst]
+  if { $hold < $hold_target && $hold < $hold_before } {
+    foreach entry $changed {
+      lassign $entry inst master
+      $inst swapMaster [$db findMaster $master]
+    }
+    puts [format "CLOSE %s: swap round %d taken back, hold %.1f ps with its %d swaps" $level $round $hold [llength $changed]]
+    break
+  }
+  incr swapped [llength $changed]
+  puts [format "CLOSE %s: swap round %d, %d endpoints under 2 ps, %d cells to SLVT, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
+    $level $round [llength $ends] [llength $changed] [sta::worst_slack -max -corner ss] $hold]
+}
+
+foreach view_corner $corners {
+  puts [format "TIMING %s close %s setup WNS %.1f ps, hold WNS %.1f ps" $level $view_corner \
+    [sta::worst_slack -max -corner $view_corner] [sta::worst_slack -min -corner $view_corner]]
+}
+if { $swapped == 0 } {
+  puts "CLOSE $level: no change"
+  file copy -force $out/eco.odb $out/close.odb
+} else {
+  puts "CLOSE $level: $swapped cells swapped between LVT and SLVT"
+  write_db $out/close.odb
+}
+report_cell_counts close
+stage_time close $stage_start

@@ -163,7 +163,7 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 | `make model` | both Murphi models and the variants that must fail (about 9 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make pictures` | the layout pictures of `runs/images/` (needs ImageMagick's `convert`) |
-| `make STAGE-LEVEL` | one flow stage and those it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, final, gds; LEVEL one of ccu_quadrant, ccu_central, ccu_top |
+| `make STAGE-LEVEL` | one flow stage and those it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, close, final, gds; LEVEL one of ccu_quadrant, ccu_central, ccu_top |
 | `make abstract-LEVEL` | a partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `bash scripts/run_reset_x.sh` | the four-state reset run of the top RTL in Icarus, and its fault |
 | `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
