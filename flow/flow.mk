@@ -144,7 +144,7 @@ $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/extract.tcl flow/tcl/close.tcl))
+$(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/port_registers.tcl flow/tcl/extract.tcl flow/tcl/close.tcl))
 $(FLOW_OUT)/$(1)/close.odb: $(FLOW_OUT)/$(1)/close.inputs
 	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),close)
 

@@ -1,4 +1,5 @@
 source flow/tcl/setup.tcl
+source flow/tcl/port_registers.tcl
 set ::clock_tree_built 1
 
 # EXTRACTION
@@ -71,6 +72,71 @@ for { set round 0 } { $round < 6 } { incr round } {
   incr swapped [llength $changed]
   puts [format "CLOSE %s: swap round %d, %d endpoints under 2 ps, %d cells to SLVT, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
     $level $round [llength $ends] [llength $changed] [sta::worst_slack -max -corner ss] $hold]
+}
+
+# LATE PORT REGISTERS
+# The whole reroute moves clock wires too: after R16's repair one port
+# register read 51.4 ps after the mean at FF, against sign-off's 50 ps. The
+# nearest LVT buffer on the clock path of a port register more than 48 ps
+# after the mean at any corner, measured as the SDC's port budgets measure it (midway between the
+# early and the late arrival, against the mean over all registers), takes its
+# SLVT twin. The swap stays only where setup and hold stay met and the
+# register comes nearer the mean.
+set port_registers [lsort -unique [port_registers]]
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets [dict create]
+  foreach inst $::port_registers {
+    set pin [lindex [get_pins [$inst getName]/CLK] 0]
+    if { $pin == {} || ![dict exists $pins $pin] } { continue }
+    set worst 0.0
+    dict for {corner time} [dict get $pins $pin] {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      if { abs($offset) > abs($worst) } { set worst $offset }
+    }
+    dict set offsets $inst $worst
+  }
+  return $offsets
+}
+set late_limit 48.0
+set setup_now [sta::worst_slack -max -corner ss]
+set hold_now [hold_worst]
+dict for {inst offset} [port_offsets] {
+  if { $offset <= $late_limit } { continue }
+  # The nearest LVT buffer on its clock path, from the leaf up
+  set term [$inst findITerm CLK]
+  set leaf {}
+  while { 1 } {
+    set driver [[$term getNet] getFirstOutput]
+    if { $driver == "NULL" } { break }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if { ![string match BUF* $master] } { break }
+    if { [string match *_ASAP7_75t_L $master] } {
+      set leaf $buffer
+      break
+    }
+    set term [$buffer findITerm A]
+  }
+  if { $leaf == {} } {
+    puts [format "CLOSE %s: %s is %.1f ps late, with no LVT buffer on its clock path" $level [$inst getName] $offset]
+    continue
+  }
+  $leaf swapMaster [$db findMaster [string range $master 0 end-1]SL]
+  set new_offset [dict get [port_offsets] $inst]
+  set setup [sta::worst_slack -max -corner ss]
+  set hold [hold_worst]
+  if { $setup >= min(0.0, $setup_now) && $hold >= min($hold_target, $hold_now) && $new_offset < $offset } {
+    set setup_now $setup
+    set hold_now $hold
+    incr swapped
+    puts [format "CLOSE %s: %s %.1f ps late, its leaf %s to SLVT, now %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $level [$inst getName] $offset [$leaf getName] $new_offset $setup $hold]
+  } else {
+    $leaf swapMaster [$db findMaster $master]
+    puts [format "CLOSE %s: %s %.1f ps late, its leaf %s kept, since SLVT gave %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $level [$inst getName] $offset [$leaf getName] $new_offset $setup $hold]
+  }
 }
 
 foreach view_corner $corners {
