@@ -1329,7 +1329,12 @@ the leaf up. Both corners are needed because a clock path with a long wire
 keeps its wire delay at FF while the cell-bound paths that set the mean get
 faster, so such a register can pass at SS and miss at FF. A late port
 register more than 15 µm from its leaf buffer moves instead to a sibling leaf
-within 15 µm whose registers arrive earlier. On the top, a partition
+within 15 µm whose registers arrive earlier. A whole reroute moves clock
+wires too, so a closing stage after the ECO measures the routed port
+registers again, as the port budgets do, and gives the nearest LVT buffer on
+the clock path of one more than 48 ps late its SLVT twin, where setup and hold
+allow. The same stage swaps LVT cells on data paths under 2 ps of setup at
+SS. Both swaps keep every wire. On the top, a partition
 or far group that comes out later than its registers by more than half a
 delay stage loses delay buffers from its own chain.
 

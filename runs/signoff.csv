@@ -10,13 +10,13 @@ ccu_central,core_area_um2,30051.1
 ccu_central,die_area_um2,30851.3
 ccu_central,excepted_endpoints,0
 ccu_central,exceptions,2
-ccu_central,hold_slack_ns,0.006551
+ccu_central,hold_slack_ns,0.005968
 ccu_central,period_ns,1
-ccu_central,power_mw,67.9712
-ccu_central,setup_slack_ns,0.001746
+ccu_central,power_mw,67.9692
+ccu_central,setup_slack_ns,0.00431
 ccu_central,synth_cells,30321
 ccu_central,timed_endpoints,27782
-ccu_central,wire_length_um,488848
+ccu_central,wire_length_um,488813
 ccu_quadrant,bench_cycles,5090
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679
