@@ -93,3 +93,86 @@ DRC, LVS, routing, mutants and the bench pass. Our own layout checks (SLVT
 share, spare kits with the farthest cell 17.9 um from a whole kit, drop
 split) and the floorplan and scan check pass on the final database.
 Utilization is 56.0% and power 68.0 mW at TT.
+
+The top
+=======
+
+The ECO ran again on R14's routed database in a work tree that held the
+quadrant's R13 views and the central partition's R15 Liberty views. Its
+swaps matched R15's. The first try took every hold buffer with hold to
+spare off the input paths under 40 ps at once (7d04083) and left hold to
+the repair that follows, which put slower LVT delay cells back on
+``cfg_valid``::
+
+   ECO ccu_top: 10 hold buffers taken off 115 input paths under 40 ps at SS
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   TIMING ccu_top eco after ss setup WNS -3.0 ps, hold WNS 25.7 ps
+   TIMING ccu_top eco after ff setup WNS 160.8 ps, hold WNS 4.4 ps
+
+Before that, ``remove_buffers`` had stopped incremental global routing with
+GRT-0703, and a query that updated timing while the short paths were still
+being read crashed the session (65b85e8). The second try (236fe18) takes
+the buffers off one at a time and puts each back where hold would fall
+under 7 ps without it::
+
+   ECO ccu_top: hold buffer hold13607 taken off, hold 52.7 ps before and 21.6 ps after
+   ECO ccu_top: hold buffer hold13608 stays, -11.0 ps of hold without it
+   ECO ccu_top: hold buffer hold13610 taken off, hold 40.7 ps before and 8.4 ps after
+   ECO ccu_top: 2 hold buffers taken off 115 input paths under 40 ps at SS
+   ROUTE ccu_top: 0 router violations after the ECO
+   TIMING ccu_top eco after ss setup WNS 9.5 ps, hold WNS 26.9 ps
+   TIMING ccu_top eco after ff setup WNS 159.8 ps, hold WNS 9.4 ps
+   STAGE ccu_top eco 2509.2 s
+
+The router needed two passes (65 violations after the first). The
+closing stage, run with the R13 views at e29048d, changed nothing. Nine
+fill and configuration port registers stay 42 to 46 ps late by the ECO's
+measure, 17 to 24 um from their leaves, with no earlier sibling leaf
+within 15 um.
+
+A first sign-off run put the central partition's R15 LEF and GDS beside a
+layout that was made with R13's LEF, and failed ``macros`` on ten
+differences in the LEF (obstructions on the implant layers and M1 to M6).
+It was stopped, and the run below uses the R13 views the layout was made
+with. A partition's new LEF needs the top built again from its floorplan,
+which this run does not do.
+
+Sign-off, whole and recorded, on the R13 views::
+
+   SIGNOFF OPEN ccu_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R16
+   * - Setup SS / TT / FF (ps)
+     - +3.1 / +107.6 / +163.1
+     - +8.6 / +107.6 / +163.2
+   * - Hold SS / TT / FF (ps)
+     - +26.9 / +23.8 / +13.1
+     - +26.9 / +23.8 / +6.1
+   * - Port-register skew SS / TT / FF (ps)
+     - 29.3 / 26.3 / 43.7
+     - 29.3 / 26.3 / 43.6
+   * - Flat timing, func SS setup (ps)
+     - -29.7 (TNS -831.9)
+     - -22.8 (TNS -650.0)
+
+DRC, LVS and routing pass. Our own layout checks (SLVT 1.66%, spare reach
+18.0 um, drop split 0.90%) and the floorplan check pass, and the scan
+flush passes on all 44 chains (36,818 scan flops) of the R16 netlists.
+Flat timing ran on the top of R16, the quadrant of R13 and the central
+partition of R16. Its worst paths now carry no hold buffer::
+
+   FLAT func SS setup -22.8 -650.0
+   PATH func SS setup top -22.7 fill_req_ready -> u_fill_port.entry_q[1][25]$_DFFE_PP_/D
+
+The path is 13 cells of logic between ``fill_req_ready`` and the fill
+port's entries, captured by a register clocked 80 ps before the reference
+register at SS in the top's own run (5% derate on each side included).
+Taking hold buffers off cannot close it. It needs faster logic there or a
+later clock leaf for those registers, and the tree stage is the place for
+the second. Not run here: the top built on the central partition's R16
+views, and ``make signoff`` end to end.

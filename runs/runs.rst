@@ -290,6 +290,29 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 5,121.2
      - 56.0%
 
+   * - R16
+     - e29048d
+     - ccu_central
+     - routed ECO with a whole reroute, closing stage, GDS, whole sign-off run (PASS)
+     - +4.3
+     - 0.0
+     - +6.0 at FF, +18.3 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 5,121.2
+     - 56.0%
+   * - R16
+     - e29048d
+     - ccu_top
+     - routed ECO, closing stage, GDS, whole sign-off run (OPEN on levels)
+     - +8.6
+     - 0.0
+     - +6.1 at FF, +26.9 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 2,402.1
+     - 78.4%
+
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts at the first synthesis and the
@@ -349,3 +372,8 @@ Records:
   rerouting with the old fillers kept; the top's whole sign-off run (OPEN
   on levels alone) and flat timing's new setup miss, with the layout
   picture; the central partition's reroute.
+- ``r16_closing_stage_and_input_paths.rst``: a far port register moved to
+  a sibling leaf, hold buffers taken off the top's input paths, and the
+  closing stage of Vt swaps after the ECO; the central partition's SIGNOFF
+  PASS, the top's whole run (OPEN on levels) and flat timing at -22.8 ps,
+  with the layout pictures.

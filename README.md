@@ -9,46 +9,43 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r15.png)
+![Routed top level](runs/images/ccu_top_r16.png)
 
-The routed top level (run R15 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R16 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). Every level is routed to GDS and
-has had a whole sign-off run. The quadrant partition ends **SIGNOFF PASS** (run R13). The central
-partition's R13 hold and slew misses are repaired by the rerouting ECO of R15, which routes it
-again whole; its recorded sign-off run ends SIGNOFF OPEN on port-register skew at FF alone, 1.8 ps over
-(51.8 ps). The top, built on the
-R13 views and repaired by the routed ECO of R15, ends SIGNOFF OPEN with 28 checks passed; its only
-open check is levels, which follows the central partition. Our own flat timing across the
-hierarchy misses setup at SS on the top's fill-port input paths (R15: -29.7 ps), the price of the
-clock swaps that brought port-register skew at FF within 50 ps. Figures come from runs R13, R14
-and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
-`runs/r15_routed_eco_corners_and_reach.rst`):
+has had a whole sign-off run. Both partitions end **SIGNOFF PASS**: the quadrant in run R13, the
+central partition in run R16, after the routed ECO with a whole reroute and the closing stage's
+Vt swaps. The top, built on the partitions' R13 views and repaired by the routed ECO of R16, ends
+SIGNOFF OPEN; its only open check is levels, because the central partition it was built with is
+R13's. It has not yet been built on the central partition's R16 views, whose LEF differs. Our own
+flat timing across the hierarchy misses setup at SS on the top's fill-port input paths (R16:
+-22.8 ps; R15 -29.7 ps). Figures come from runs R13, R14 and R16 (`runs/r13_partitions_fourth_pass.rst`,
+`runs/r14_top_fifth_pass.rst`, `runs/r16_closing_stage_and_input_paths.rst`):
 
 - ccu_quadrant: R13, rebuilt from synthesis, placement with the scripts of b3033b0, tree to GDS,
-  views and sign-off with those of f2f1b1e. Commit 2d3c9d0 changes only the top's branch of the
-  tree stage and moves the port-register tracing into a file of its own.
-- ccu_central: R13 to routing as above; R15, the routed ECO with a whole reroute, views and
-  sign-off with the scripts of d68d35b and the pending list of 6951839.
+  views and sign-off with those of f2f1b1e. The routed ECO of R15 and the closing stage of R16
+  write the same database as R13's.
+- ccu_central: R13 to routing; R16, the routed ECO with a whole reroute, the closing stage, views
+  and sign-off with the scripts of e29048d and the pending list of 0b31633.
 - ccu_top: R14, from synthesis to routing with the scripts of 5c502bc on the partitions' R13
-  views; R15, the routed ECO, views and sign-off with the scripts of aeaa3db. Later commits change
-  the ECO's gap filling only where a macro splits a row, and add the whole-level reroute, which
-  the top does not use.
-- The quadrant's ECO with the scripts of R15 writes the same database as R13's.
+  views; R16, the routed ECO with the scripts of 236fe18 (its session held the central
+  partition's R15 Liberty views), then the closing stage, GDS and sign-off with those of e29048d
+  on the R13 views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +1.7 ps; top +3.1 ps (TT +107.6, FF +163.1) | R13, R15 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +6.6 ps at FF, +27.7 ps at SS (R13: -0.37 ps at SS, miss); top +13.1 ps at FF, +26.9 ps at SS (R11: -4.8 ps at SS) | R13, R15 sign-off |
-| Flat timing across the hierarchy | same limits | setup -29.7 ps at SS in func mode (miss, the top's paths from `fill_req_ready` into the fill-port registers; R14 +2.3 ps); hold +21.9 ps at SS and +5.3 ps at FF; shift mode passes | R15 |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +4.3 ps; top +8.6 ps (TT +107.6, FF +163.2) | R13, R16 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +6.0 ps at FF, +18.3 ps at SS (R13: -0.37 ps at SS, miss); top +6.1 ps at FF, +26.9 ps at SS (R11: -4.8 ps at SS) | R13, R16 sign-off |
+| Flat timing across the hierarchy | same limits | setup -22.8 ps at SS in func mode (miss, the top's paths from `fill_req_ready` into the fill-port registers; R15 -29.7 ps, R14 +2.3 ps); hold +21.9 ps at SS and +5.9 ps at FF; shift mode passes | R16 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on, routing and LVS clean (R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231 in R13, central R15 passes); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.36%, top 1.66% after routing | R13, R15 |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on, routing and LVS clean (R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231 in R13, central R16 passes); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.43%, top 1.66% after routing | R13, R16 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
 | Utilization after routing | none set | quadrant 54.1%, central 56.0% of the core (cells and macros, fill aside) | R13 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
@@ -58,8 +55,8 @@ and R15 (`runs/r13_partitions_fourth_pass.rst`, `runs/r14_top_fifth_pass.rst`,
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
 | Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.52%, 18.0 um (R14: 26.5 um, miss), after the routed ECO moved three repair cells into reach | R13, R15 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 51.8 ps at FF (miss, 2 of 1,559 port registers; R13 47.9 ps) and 58.1 ps; top 43.7 ps at FF, 29.3 ps at SS (R14: 51.6 ps at FF, miss) and 40.2 ps | R13, R15 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,818 scan flops on exactly one chain | R15 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 48.6 ps at FF (R15 51.8 ps, miss) and 55.0 ps; top 43.6 ps at FF, 29.3 ps at SS (R14: 51.6 ps at FF, miss) and 40.1 ps | R13, R16 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,818 scan flops on exactly one chain | R16 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
 | Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 233.9 mW for the whole CCU (the partitions at their own runs' power) | R13, R15 sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
@@ -76,6 +73,9 @@ Closed:
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
   on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
 - The quadrant partition: SIGNOFF PASS, and its own layout checks pass (R13).
+- The central partition: SIGNOFF PASS (R16, 27 passed; setup +4.3 ps, port-register skew 48.6 ps
+  at FF, R15 51.8 ps), after the ECO moved a far port register to a nearer leaf and the closing
+  stage's Vt swaps repaired what the whole reroute moved. Its own layout and floorplan checks pass.
 - The central partition's hold and slew (R15: hold +27.7 ps at SS and +6.6 ps at FF, no slew miss;
   R13 -0.37 ps and 0.3295 ns), by the routed ECO's hold buffer and slew buffers and a whole
   reroute on the guides, which the router closed in nine passes where rerouting the changed nets
@@ -100,18 +100,14 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The central partition (R15): port-register skew 51.8 ps at FF against 50 ps (2 of 1,559 port
-  registers; SS 47.6 ps and TT 49.9 ps pass; R13 47.9 ps). The whole reroute moved clock wires
-  after the ECO's clock swaps; one more round of swaps after the reroute broke setup and was taken
-  back. The top's whole run has not yet been made with this database, so its levels check still
-  reads R13's OPEN run.
-- Flat timing across the hierarchy (R15): setup -29.7 ps at SS on the top's paths from
-  `fill_req_ready` into the fill-port registers (R14 +2.3 ps). The ECO's clock swaps that brought
-  those registers within 50 ps of the mean at FF clock them about 30 ps earlier at SS, and flat
-  timing counts the input budget from the mean over every register of the CCU. The registers are
-  late at FF because their leaf hangs behind a long wire; the tree stage should give them a leaf
-  that avoids it. The far groups' shared delay chain still leaves groups 60 to 130 ps after the
-  top's registers on the tree's estimate.
+- The top has not been built on the central partition's R16 views, so its levels check reads the
+  R13 central run, which is OPEN. The new LEF differs in its obstructions, and the top's layout
+  keeps the LEF it was made with, so the top must be built again from its floorplan.
+- Flat timing across the hierarchy (R16): setup -22.8 ps at SS on the top's paths from
+  `fill_req_ready` into the fill-port registers (R15 -29.7 ps, R14 +2.3 ps), where the top alone
+  reads +8.6 ps. Flat timing counts the input budget from a register about 33 ps later at SS than
+  the top's own. The worst paths are 13 cells of logic with no hold buffer left on them, so the
+  fix lies in that logic or in the fill-port registers' clock leaf, which hangs behind a long wire.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
