@@ -28,36 +28,51 @@ module ccu_top_fill_port (
 
   logic [DEPTH-1:0] entry_valid_q;      // entries 0 up to the count, entry 0 is the head
   logic [WIDTH-1:0] entry_q [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] load;
-  logic             pop;
-  logic             accept;
+  logic [DEPTH-1:0] popped_valid;
+  logic [DEPTH-1:0] load_held;
+  logic [DEPTH-1:0] load_popped;
+  logic [DEPTH-1:0] next_valid_held;
+  logic [DEPTH-1:0] next_valid_popped;
+  logic [WIDTH-1:0] next_entry_held [DEPTH];
+  logic [WIDTH-1:0] next_entry_popped [DEPTH];
 
   // REQUEST FIFO
   // Entries shift toward the head on a pop, so the head flops drive the pins directly.
   // Each bank has at most one fill outstanding, so four entries never overflow.
-  assign pop = entry_valid_q[0] && fill_req_ready;
+  // A pop is a valid head with fill_req_ready high. The next state is formed twice, once for
+  // ready low (held) and once for ready high (popped), and the pin only selects between the two
+  // at the flops: the pin arrives late in the cycle, and with the pop decoded first it reached
+  // the entries through 13 cells and missed setup in flat timing at SS (run R16).
 
   // A push goes to the first entry that is free after the shift.
-  assign shifted_valid = pop ? {1'b0, entry_valid_q[DEPTH-1:1]} : entry_valid_q;
-  assign load = request_valid ? ~shifted_valid & {shifted_valid[DEPTH-2:0], 1'b1} : '0;
+  assign popped_valid = entry_valid_q[0] ? {1'b0, entry_valid_q[DEPTH-1:1]} : entry_valid_q;
+  assign load_held = request_valid ? ~entry_valid_q & {entry_valid_q[DEPTH-2:0], 1'b1} : '0;
+  assign load_popped = request_valid ? ~popped_valid & {popped_valid[DEPTH-2:0], 1'b1} : '0;
+  assign next_valid_held = entry_valid_q | load_held;
+  assign next_valid_popped = popped_valid | load_popped;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_entry_held[i] = load_held[i] ? {request_id, request_line} : entry_q[i];
+      if (load_popped[i])
+        next_entry_popped[i] = {request_id, request_line};
+      else if (entry_valid_q[0] && i < DEPTH - 1)
+        next_entry_popped[i] = entry_q[(i + 1) % DEPTH];
+      else
+        next_entry_popped[i] = entry_q[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       entry_valid_q <= '0;
     else
-      entry_valid_q <= shifted_valid | load;
+      entry_valid_q <= fill_req_ready ? next_valid_popped : next_valid_held;
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      if (load[i])
-        entry_q[i] <= {request_id, request_line};
-      else if (pop)
-        entry_q[i] <= entry_q[i+1];
-    end
-    if (load[DEPTH-1])
-      entry_q[DEPTH-1] <= {request_id, request_line};
+    for (int i = 0; i < DEPTH; i++)
+      entry_q[i] <= fill_req_ready ? next_entry_popped[i] : next_entry_held[i];
   end
 
   assign fill_req_valid = entry_valid_q[0];
