@@ -131,6 +131,7 @@ Changes since the freeze:
 | commit | change | reason |
 |---|---|---|
 | 35c97d8 | The top's fill request link takes a constant for `fill_req_id[1]` | Sign-off's constrained check on the top of R11: the two-bank central partition ties that output low, its timing view gives the pin no arc, and the link register behind it was untimed |
+| ae3b5a0 | The top's fill request FIFO forms its next state for `fill_req_ready` low and high and lets the pin select at the flops; the FIFO behaves as before (`bash scripts/fill_port_equiv.sh`, a Yosys equivalence proof against the FIFO of 34f151b: 451 of 451 points proven; with `--fault`, a wrong pop term, 148 unproven) | Flat timing of R16, func mode at SS: -22.8 ps on the paths from `fill_req_ready` through 13 cells into the fill-port entries |
 
 ## Tools
 
@@ -163,6 +164,7 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 | `make abstract-LEVEL` | a partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `bash scripts/run_reset_x.sh` | the four-state reset run of the top RTL in Icarus, and its fault |
 | `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
+| `bash scripts/fill_port_equiv.sh [--fault] [REVISION]` | equivalence of the top's fill port with an earlier revision of it (Yosys), and its fault |
 | `bash scripts/run_flat_timing.sh` | flat timing of the top across the partitions' netlists and SPEFs in sta, both modes, SS setup and FF hold |
 | `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits, channels, the M7 reservation and the drop split |
 | `bash scripts/run_clock_report.sh LEVEL` | clock arrival, spread and skew at the registers, port registers and SRAMs of a level, or across the hierarchy with `flat` |
