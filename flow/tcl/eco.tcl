@@ -389,12 +389,22 @@ if { $eco_mode in {swap auto} } {
   # repair_timing -sequence vt_swap ended in a segmentation fault here, so
   # the swap is made directly: every LVT cell on the data path to an
   # endpoint under 2 ps at the slow corner takes its SLVT twin, in rounds.
+  # So does every LVT cell on a path from an input port under
+  # ECO_INPUT_SETUP_MARGIN: in R16 those paths counted as misses only after
+  # the swaps, went to the rerouting repair, whose setup margin is 2 ps, and
+  # left fill_req_ready at +8.6 ps on the top against 40 ps asked.
+  # The cells are gathered before any swap, since a timing update frees the
+  # paths.
   set db [ord::get_db]
   for { set round 0 } { $round < 6 } { incr round } {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 -slack_max 2.0]
-    if { $ends == {} } { break }
-    set changed 0
-    foreach end $ends {
+    set input_ends {}
+    if { $input_setup_margin > 0 } {
+      set input_ends [short_input_paths]
+    }
+    if { $ends == {} && $input_ends == {} } { break }
+    set twins [dict create]
+    foreach end [concat $ends $input_ends] {
       foreach pin [[$end path] pins] {
         set term [sta::sta_to_db_pin $pin]
         if { $term == "NULL" || $term == "" } { continue }
@@ -404,12 +414,16 @@ if { $eco_mode in {swap auto} } {
         if { [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
         set twin [$db findMaster [string range $master 0 end-1]SL]
         if { $twin == "NULL" } { continue }
-        $inst swapMaster $twin
-        incr changed
+        dict set twins [$inst getName] [list $inst $twin]
       }
     }
-    puts [format "ECO %s: swap round %d, %d endpoints under 2 ps, %d cells to SLVT, setup WNS %.1f ps at SS" \
-      $level $round [llength $ends] $changed [sta::worst_slack -max -corner ss]]
+    dict for {name pair} $twins {
+      lassign $pair inst twin
+      $inst swapMaster $twin
+    }
+    set changed [dict size $twins]
+    puts [format "ECO %s: swap round %d, %d endpoints under 2 ps and %d input-port endpoints under %.0f ps, %d cells to SLVT, setup WNS %.1f ps at SS" \
+      $level $round [llength $ends] [llength $input_ends] $input_setup_margin $changed [sta::worst_slack -max -corner ss]]
     if { $changed == 0 } { break }
   }
   # Drivers of nets over the slew limit, scan flops included, take their
