@@ -396,15 +396,8 @@ if { $eco_mode in {swap auto} } {
   # The cells are gathered before any swap, since a timing update frees the
   # paths.
   set db [ord::get_db]
-  for { set round 0 } { $round < 6 } { incr round } {
-    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 -slack_max 2.0]
-    set input_ends {}
-    if { $input_setup_margin > 0 } {
-      set input_ends [short_input_paths]
-    }
-    if { $ends == {} && $input_ends == {} } { break }
-    set twins [dict create]
-    foreach end [concat $ends $input_ends] {
+  proc lvt_twins_on { ends twins } {
+    foreach end $ends {
       foreach pin [[$end path] pins] {
         set term [sta::sta_to_db_pin $pin]
         if { $term == "NULL" || $term == "" } { continue }
@@ -412,18 +405,33 @@ if { $eco_mode in {swap auto} } {
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
         if { [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
-        set twin [$db findMaster [string range $master 0 end-1]SL]
+        set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
         if { $twin == "NULL" } { continue }
         dict set twins [$inst getName] [list $inst $twin]
       }
     }
+    return $twins
+  }
+  for { set round 0 } { $round < 6 } { incr round } {
+    # Each search frees the paths of the one before, so each set is read
+    # before the next search.
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 -slack_max 2.0]
+    set end_count [llength $ends]
+    set twins [lvt_twins_on $ends [dict create]]
+    set input_count 0
+    if { $input_setup_margin > 0 } {
+      set input_ends [short_input_paths]
+      set input_count [llength $input_ends]
+      set twins [lvt_twins_on $input_ends $twins]
+    }
+    if { $end_count == 0 && $input_count == 0 } { break }
     dict for {name pair} $twins {
       lassign $pair inst twin
       $inst swapMaster $twin
     }
     set changed [dict size $twins]
     puts [format "ECO %s: swap round %d, %d endpoints under 2 ps and %d input-port endpoints under %.0f ps, %d cells to SLVT, setup WNS %.1f ps at SS" \
-      $level $round [llength $ends] [llength $input_ends] $input_setup_margin $changed [sta::worst_slack -max -corner ss]]
+      $level $round $end_count $input_count $input_setup_margin $changed [sta::worst_slack -max -corner ss]]
     if { $changed == 0 } { break }
   }
   # Drivers of nets over the slew limit, scan flops included, take their
