@@ -600,7 +600,11 @@ The central partition's registered ``fill_req_*`` passes a link flop into a
 4-entry FIFO beside the west pins, whose head drives ``fill_req_valid``,
 ``fill_req_id`` and ``fill_req_line`` from flops. Each bank has at most one
 fill outstanding, so four entries never overflow and the central partition
-needs no back-pressure. A request leaving the central partition in cycle c is
+needs no back-pressure. The FIFO's next state is formed for ``fill_req_ready``
+low and for it high, and the pin selects between the two at the flops, so the
+pin enters the next-state logic last: after synthesis its worst path into the
+entries has 3 logic cells and 4 buffers, against 7 and 10 with the pop decoded
+first (the placed top of run R17 against R14). A request leaving the central partition in cycle c is
 at the pins in cycle c + 2 when the FIFO is empty. ``fill_rsp_ready`` is a top
 register, 0 in reset and 1 otherwise. An accepted fill response is registered
 at the pins and passes one link flop to the central partition, which it

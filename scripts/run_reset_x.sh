@@ -107,7 +107,7 @@ fault=$work/fault
 rm -rf $fault
 mkdir -p $fault
 cp -r rtl $fault/rtl
-perl -0pi -e 's/if \(!rst_n\)\s*entry_valid_q <= .0;\s*else\s*(entry_valid_q <= shifted_valid \| load;)/$1/' \
+perl -0pi -e 's/if \(!rst_n\)\s*entry_valid_q <= .0;\s*else\s*(entry_valid_q <= fill_req_ready \? next_valid_popped : next_valid_held;)/$1/' \
   $fault/rtl/top/ccu_top_fill_port.sv
 if cmp -s rtl/top/ccu_top_fill_port.sv $fault/rtl/top/ccu_top_fill_port.sv; then
   fail "reset_x/fault" "the reset of entry_valid_q was not found in rtl/top/ccu_top_fill_port.sv"
