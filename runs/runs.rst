@@ -312,6 +312,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,402.1
      - 78.4%
+   * - R17
+     - 5ae04e9
+     - ccu_top
+     - rebuilt from synthesis on the central partition's R16 views, GDS, whole sign-off run (FAIL on levels alone)
+     - +57.3
+     - 0.0
+     - +13.3 at FF, +17.2 at SS
+     - 33 edges after global routing, 0 after detailed routing
+     - 0 (router, DRC deck clean)
+     - 2,347.4
+     - 78.3%
 
 Records:
 
@@ -377,3 +388,8 @@ Records:
   closing stage of Vt swaps after the ECO; the central partition's SIGNOFF
   PASS, the top's whole run (OPEN on levels) and flat timing at -22.8 ps,
   with the layout pictures.
+- ``r17_top_on_central_r16.rst``: the fill request FIFO with the pin
+  selecting at the flops (after the freeze, proven equivalent), the routed
+  ECO's swaps on input paths under the margin, and the top rebuilt on the
+  central partition's R16 views to GDS, with its whole sign-off run, flat
+  timing and the layout picture.
