@@ -108,9 +108,20 @@ the views are the central partition's R16 ones. ``levels`` failed because
 each partition is tested where it stands, by the top's bench, whose files
 include the top's RTL: the partitions' passing runs predate the fill-port
 change. Their layouts and views are unchanged. Both partitions' whole
-sign-off runs were started again at 5ae04e9 on the same databases
-(results below). A whole top run after them was not started in this
-session, since it takes about 90 minutes.
+sign-off runs were run again at 5ae04e9 on the same databases, recorded,
+and both pass with the figures of their earlier runs (setup +10.2 and
++4.3 ps at SS, hold +10.4 and +6.0 ps at FF, port skew 36.6 and 48.6 ps)::
+
+   SIGNOFF PASS ccu_quadrant: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ccu_central: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+With their reports in place, the top's levels check alone passes::
+
+   PASS  levels       2 of 2 items passed, 8 s
+   SIGNOFF PARTIAL ccu_top (not signed off): 1 passed; not run: lock, design, ...
+
+A whole top run after them, which takes about 90 minutes, was not started
+in this session, so the top's recorded verdict is still the FAIL above.
 
 .. list-table::
    :header-rows: 1

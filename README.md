@@ -24,17 +24,18 @@ quadrant in run R13, the central partition in run R16. The top was built again f
 the central partition's R16 views in run R17: every check of its whole sign-off run passes but
 levels, which **FAILED** because the partitions' passing runs predate the top's RTL change (each
 partition is tested by the top's bench, whose files include the top's RTL). The partitions' whole
-runs were started again on the same layouts with that RTL (see the open list); a whole top run
-after them is still to come. Our own flat timing across the hierarchy now passes (R17: setup
+runs, made again on the same layouts with that RTL, pass, and the top's levels check alone then
+passes; a whole top run after them is still to come. Our own flat timing across the hierarchy now passes (R17: setup
 +9.3 ps at SS, hold +5.9 ps at FF; R16 -22.8 ps). Figures come from runs R13, R16 and R17
 (`runs/r13_partitions_fourth_pass.rst`, `runs/r16_closing_stage_and_input_paths.rst`,
 `runs/r17_top_on_central_r16.rst`):
 
 - ccu_quadrant: R13, rebuilt from synthesis, placement with the scripts of b3033b0, tree to GDS,
-  views and sign-off with those of f2f1b1e. The routed ECO of R15 and the closing stage of R16
+  views and sign-off with those of f2f1b1e; sign-off again at 5ae04e9 (R17), same figures. The routed ECO of R15 and the closing stage of R16
   write the same database as R13's.
 - ccu_central: R13 to routing; R16, the routed ECO with a whole reroute, the closing stage, views
-  and sign-off with the scripts of e29048d and the pending list of 0b31633.
+  and sign-off with the scripts of e29048d and the pending list of 0b31633; sign-off again at
+  5ae04e9 (R17), same figures.
 - ccu_top: R17, from synthesis to the route stage with the scripts and RTL of ae3b5a0, the routed
   ECO, closing stage, final stage and GDS with those of bd3dfcc, on the quadrant's R13 and the
   central partition's R16 views; sign-off, the flat timing and our own checks at 5ae04e9.
@@ -111,9 +112,10 @@ Open:
 
 - The top's whole sign-off run (R17) FAILED on levels alone: the partitions' passing runs (R13,
   R16) were made before the top's RTL change of ae3b5a0, which their bench reads. Their layouts
-  and views are unchanged, and both partitions' whole runs were started again at 5ae04e9
-  (their results are in `runs/r17_top_on_central_r16.rst`). The top needs a whole run after them. Not in `signoff/pending`, since the
-  next whole run is expected to pass the check and a row under which nothing fails must go.
+  and views are unchanged; both partitions' whole runs, made again at 5ae04e9, pass with the same
+  figures, and the top's levels check run alone then passes (SIGNOFF PARTIAL). The whole top run
+  after them has not been made, so the top is not signed off. Not in `signoff/pending`, since
+  the next whole run is expected to pass the check and a row under which nothing fails must go.
 - R17's global routing of the top ended with overflow on 33 edges, all in quadrant 0's north
   port strip (R14: none); detailed routing closed them (0 violations in 23 passes), and the cause
   was not studied.
