@@ -11,6 +11,7 @@ help:
 	@echo "make model       the Murphi models (needs rumur, outside CI)"
 	@echo "make lint        Verilator lint of the RTL"
 	@echo "make signoff     every level to GDS, the sign-off command and our own checks, one summary"
+	@echo "                 (SIGNOFF_RECORD=1 renews runs/signoff.csv from the whole runs)"
 	@echo "make views       the hand-off views of every level (GDS, LEF, Liberty, netlist, DEF, SPEF)"
 	@echo "make STAGE-LEVEL flow stages synth floorplan pdn global place cts grt route eco final gds, LEVEL in $(LEVELS)"
 	@echo "make abstract-LEVEL   a partition's LEF and Liberty views, LEVEL ccu_quadrant or ccu_central"
@@ -20,7 +21,7 @@ ci:
 	bash scripts/ci.sh
 
 signoff:
-	FLOW_THREADS=$(THREADS) bash scripts/signoff.sh
+	FLOW_THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash scripts/signoff.sh
 
 bench:
 	@for level in $(LEVELS); do \

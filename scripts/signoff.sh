@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 
 levels="ccu_quadrant ccu_central ccu_top"
 threads=${FLOW_THREADS:-4}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from each level's whole run, after
+# a rebuild that is meant to move the figures (the command's record check).
+record_flag=${SIGNOFF_RECORD:+--record}
 logs=build/signoff-logs
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -55,7 +58,7 @@ signoff_level() {
     echo "1 0 not run: the level did not build" > "$logs/signoff-$level.status"
     return
   fi
-  read status seconds <<< "$(run signoff-$level signoff run signoff/$level.toml --out build/signoff/$level)"
+  read status seconds <<< "$(run signoff-$level signoff run signoff/$level.toml $record_flag --out build/signoff/$level)"
   verdict=$(grep -h '^SIGNOFF' "$logs/signoff-$level.log" | tail -1)
   [[ $verdict == "SIGNOFF PASS"* ]] && status=0 || status=1
   echo "$status $seconds ${verdict:-no verdict}" > "$logs/signoff-$level.status"
