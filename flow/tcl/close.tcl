@@ -74,6 +74,62 @@ for { set round 0 } { $round < 6 } { incr round } {
     $level $round [llength $ends] [llength $changed] [sta::worst_slack -max -corner ss] $hold]
 }
 
+# SLEW
+# A whole reroute can push a net over the slew limit that the ECO left under
+# it (R18: three pins in the central partition, worst 0.328 ns against
+# 0.32 ns). The LVT driver of each such net takes its SLVT twin, and the
+# round is taken back if setup or hold get worse than the limits allow.
+unset_case_analysis [get_ports scan_enable]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_enable]
+if { $slew_misses > 0 } {
+  set setup_now [sta::worst_slack -max -corner ss]
+  set hold_now [hold_worst]
+  set report $out/close_slew.rpt
+  unset_case_analysis [get_ports scan_enable]
+  report_check_types -max_slew -violators > $report
+  set_case_analysis 0 [get_ports scan_enable]
+  set file [open $report]
+  set drivers [dict create]
+  foreach line [split [read $file] \n] {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } { continue }
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $inst == "NULL" } { error "closing slew report names $name, which the database lacks" }
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if { $driver != "NULL" } { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  close $file
+  set changed {}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(DFF|ICG)} $master] || ![string match *_ASAP7_75t_L $master] } { continue }
+    set twin [$db findMaster [string range $master 0 end-1]SL]
+    if { $twin == "NULL" } { continue }
+    lappend changed [list $inst $master]
+    $inst swapMaster $twin
+  }
+  unset_case_analysis [get_ports scan_enable]
+  set slew_left [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_enable]
+  set setup [sta::worst_slack -max -corner ss]
+  set hold [hold_worst]
+  if { $changed != {} && ($setup < min(0.0, $setup_now) || $hold < min($hold_target, $hold_now) || $slew_left >= $slew_misses) } {
+    foreach entry $changed {
+      lassign $entry inst master
+      $inst swapMaster [$db findMaster $master]
+    }
+    puts [format "CLOSE %s: slew round taken back, %d slew misses with its %d swaps, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $level $slew_left [llength $changed] $setup $hold]
+  } else {
+    incr swapped [llength $changed]
+    puts [format "CLOSE %s: slew round, %d pins over the limit, %d drivers of %d to SLVT, %d slew misses left, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $level $slew_misses [llength $changed] [dict size $drivers] $slew_left $setup $hold]
+  }
+}
+
 # LATE PORT REGISTERS
 # The whole reroute moves clock wires too: after R16's repair one port
 # register read 51.4 ps after the mean at FF, against sign-off's 50 ps. The

@@ -736,12 +736,21 @@ if { $input_setup_margin > 0 } {
     $level $removed $short_count $input_setup_margin]
 }
 
+# A whole reroute after this repair moves every wire: in the central
+# partition it took hold at SS from 7.3 to -1.1 ps on a scan hop and left
+# three pins over the slew limit (worst 0.328 ns), where the swapped
+# database had none (R18). Before a whole reroute the repair keeps 10% of
+# slew and capacitance and 12 ps of hold in hand.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == "all"}]
+set drv_margin [expr {$reroute_all ? 10 : 0}]
+set repair_hold_margin [expr {$reroute_all ? 12.0 : $hold_target}]
+
 # Slew and capacitance, the scan enable's tree included.
 unset_case_analysis [get_ports scan_enable]
-repair_design
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 2 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"
-repair_hold $hold_target
+repair_hold $repair_hold_margin
 set moved [move_into_kit_reach]
 
 # Only new, resized and moved cells move: the others are locked around
@@ -836,7 +845,7 @@ puts "ECO $level: [dict size $neighbour_nets] nets of neighbouring cells reroute
 # the changed nets and their neighbours left the central partition's router
 # with 968 violations after its first pass, most of them M1 and M2 spacing at
 # cell pins beside the old wires (R15).
-if { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == "all" } {
+if { $reroute_all } {
   set destroyed 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
