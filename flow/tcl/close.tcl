@@ -201,7 +201,10 @@ foreach view_corner $corners {
 }
 if { $swapped == 0 } {
   puts "CLOSE $level: no change"
+  # The copy keeps the source's time, which make would read as older than
+  # the stage's input list, and the stage would run again on every call.
   file copy -force $out/eco.odb $out/close.odb
+  file mtime $out/close.odb [clock seconds]
 } else {
   puts "CLOSE $level: $swapped cells swapped between LVT and SLVT"
   write_db $out/close.odb

@@ -345,6 +345,7 @@ set misses [routed_misses before]
 if { $misses == 0 } {
   puts "ECO $level: routed timing and design rules met, no change"
   file copy -force $out/route.odb $out/eco.odb
+  file mtime $out/eco.odb [clock seconds]
   stage_time eco $stage_start
   exit
 }
@@ -353,6 +354,7 @@ set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "auto
 if { $eco_mode == 0 } {
   puts "ECO $level: $misses misses at the routed database; repair skipped (ECO_REPAIR=0)"
   file copy -force $out/route.odb $out/eco.odb
+  file mtime $out/eco.odb [clock seconds]
   stage_time eco $stage_start
   exit
 }
