@@ -323,6 +323,39 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,347.4
      - 78.3%
+   * - R18
+     - 30dc0eb
+     - ccu_quadrant
+     - rebuilt from an empty build folder by ``make signoff``, GDS, whole sign-off run (PASS)
+     - +4.3
+     - 0.0
+     - +16.0 at FF, +25.7 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 7,544.9
+     - 54.1%
+   * - R18
+     - 30dc0eb
+     - ccu_central
+     - rebuilt from an empty build folder by ``make signoff``, routed ECO with a whole reroute and margins, GDS, whole sign-off run (FAIL on port-register skew 55.1 ps and one pin at 0.3201 ns)
+     - +2.1
+     - 0.0
+     - +6.1 at FF, +25.1 at SS
+     - n/a (ECO)
+     - 0 (router, DRC deck clean)
+     - 5,118.8
+     - 56.0%
+   * - R18
+     - a6147b3
+     - ccu_top
+     - probe build on the first R18 central views, stopped at global routing (collapsed after the hold repair)
+     - -3,207.9 (grt estimate)
+     - -46,750.6
+     - -438.4 at SS (grt estimate)
+     - 0 edges after the first route; 3,075 congested tiles after the incremental routes
+     - n/a
+     - 2,405.2
+     - n/a
 
 Records:
 
@@ -393,3 +426,8 @@ Records:
   ECO's swaps on input paths under the margin, and the top rebuilt on the
   central partition's R16 views to GDS, with its whole sign-off run, flat
   timing and the layout picture.
+- ``r18_rebuild_on_new_machine.rst``: ``make signoff`` from an empty build
+  folder, the partitions rebuilt to GDS (quadrant PASS, central FAIL on
+  port-register skew and one slew pin), the reroute margins and closing
+  slew round, and the top's global routing collapse on a probe build, with
+  the partitions' layout pictures.

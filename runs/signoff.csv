@@ -5,36 +5,36 @@ ccu_central,bench_refill_lines_per_cycle,0.679
 ccu_central,bench_uniform_hit_latency_cycles,6
 ccu_central,bench_workload_window_end_ns,5061
 ccu_central,bench_workload_window_start_ns,3061
-ccu_central,cell_area_um2,5121.24
+ccu_central,cell_area_um2,5118.85
 ccu_central,core_area_um2,30051.1
 ccu_central,die_area_um2,30851.3
 ccu_central,excepted_endpoints,0
 ccu_central,exceptions,2
-ccu_central,hold_slack_ns,0.005968
+ccu_central,hold_slack_ns,0.006068
 ccu_central,period_ns,1
-ccu_central,power_mw,67.9692
-ccu_central,setup_slack_ns,0.00431
+ccu_central,power_mw,67.948
+ccu_central,setup_slack_ns,0.002096
 ccu_central,synth_cells,30321
 ccu_central,timed_endpoints,27782
-ccu_central,wire_length_um,488813
+ccu_central,wire_length_um,490106
 ccu_quadrant,bench_cycles,5090
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679
 ccu_quadrant,bench_uniform_hit_latency_cycles,6
 ccu_quadrant,bench_workload_window_end_ns,5061
 ccu_quadrant,bench_workload_window_start_ns,3061
-ccu_quadrant,cell_area_um2,7551.01
+ccu_quadrant,cell_area_um2,7544.92
 ccu_quadrant,core_area_um2,19959.4
 ccu_quadrant,die_area_um2,20612.6
 ccu_quadrant,excepted_endpoints,0
 ccu_quadrant,exceptions,2
-ccu_quadrant,hold_slack_ns,0.01042
+ccu_quadrant,hold_slack_ns,0.016043
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,39.2559
-ccu_quadrant,setup_slack_ns,0.010241
+ccu_quadrant,power_mw,39.1972
+ccu_quadrant,setup_slack_ns,0.004315
 ccu_quadrant,synth_cells,40821
 ccu_quadrant,timed_endpoints,32224
-ccu_quadrant,wire_length_um,475961
+ccu_quadrant,wire_length_um,475550
 ccu_top,bench_cycles,5090
 ccu_top,bench_operand_bytes_per_cycle,512
 ccu_top,bench_refill_lines_per_cycle,0.679

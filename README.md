@@ -18,50 +18,48 @@ the port buffers in the strips along the north and south edges.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below); one change since the freeze,
-the fill request FIFO of the top (ae3b5a0), has the flat timing of R16 as its reason. Every level
-is routed to GDS and has had a whole sign-off run. Both partitions end **SIGNOFF PASS**: the
-quadrant in run R13, the central partition in run R16. The top was built again from synthesis on
-the central partition's R16 views in run R17: every check of its whole sign-off run passes but
-levels, which **FAILED** because the partitions' passing runs predate the top's RTL change (each
-partition is tested by the top's bench, whose files include the top's RTL). The partitions' whole
-runs, made again on the same layouts with that RTL, pass, and the top's levels check alone then
-passes; a whole top run after them is still to come. Our own flat timing across the hierarchy now passes (R17: setup
-+9.3 ps at SS, hold +5.9 ps at FF; R16 -22.8 ps). Figures come from runs R13, R16 and R17
-(`runs/r13_partitions_fourth_pass.rst`, `runs/r16_closing_stage_and_input_paths.rst`,
-`runs/r17_top_on_central_r16.rst`):
+the fill request FIFO of the top (ae3b5a0), has the flat timing of R16 as its reason. The build
+folder of runs R13 to R17 was lost, and in run R18 `make signoff` rebuilt both partitions from
+an empty build folder to GDS with the scripts of 30dc0eb. The quadrant ends **SIGNOFF PASS**.
+The central partition ends **SIGNOFF FAIL** on two small misses that its ECO's whole reroute
+left: port-register skew 55.1 ps at FF against 50 ps, and one pin at 0.3201 ns against 0.32 ns
+of slew. Both stand in `signoff/pending`. The top has not yet been built on the R18 partitions:
+on a probe build its global routing collapsed after the hold repair (setup -3.2 ns on the
+router's estimate), which is the next work. The top's last routed layout (R17, on the
+partitions of R13 and R16, now gone) passed every check of its whole sign-off run but levels, and
+our own flat timing (setup +9.3 ps at SS, hold +5.9 ps at FF). Figures come from runs R18 and R17
+(`runs/r18_rebuild_on_new_machine.rst`, `runs/r17_top_on_central_r16.rst`):
 
-- ccu_quadrant: R13, rebuilt from synthesis, placement with the scripts of b3033b0, tree to GDS,
-  views and sign-off with those of f2f1b1e; sign-off again at 5ae04e9 (R17), same figures. The routed ECO of R15 and the closing stage of R16
-  write the same database as R13's.
-- ccu_central: R13 to routing; R16, the routed ECO with a whole reroute, the closing stage, views
-  and sign-off with the scripts of e29048d and the pending list of 0b31633; sign-off again at
-  5ae04e9 (R17), same figures.
+- ccu_quadrant and ccu_central: R18, `make signoff SIGNOFF_RECORD=1` from an empty build folder,
+  synthesis to routing with the scripts of a6147b3, the routed ECO, closing stage, views and
+  sign-off with those of 30dc0eb (the quadrant's ECO database is the same file under both).
 - ccu_top: R17, from synthesis to the route stage with the scripts and RTL of ae3b5a0, the routed
   ECO, closing stage, final stage and GDS with those of bd3dfcc, on the quadrant's R13 and the
-  central partition's R16 views; sign-off, the flat timing and our own checks at 5ae04e9.
+  central partition's R16 views; sign-off, the flat timing and our own checks at 5ae04e9. Its
+  figures are those of a layout that the present partitions do not match.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +10.2 ps; central +4.3 ps; top +57.3 ps (TT +155.0, FF +206.8; R16 +8.6) | R13, R16, R17 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +10.4 ps; central +6.0 ps at FF, +18.3 ps at SS (R13: -0.37 ps at SS, miss); top +13.3 ps at FF, +17.2 ps at SS (R11: -4.8 ps at SS) | R13, R16, R17 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +4.3 ps; central +2.1 ps; top +57.3 ps (TT +155.0, FF +206.8; R16 +8.6) | R18, R17 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +16.0 ps; central +6.1 ps at FF, +25.1 ps at SS (first R18 build: -1.1 ps at SS, miss); top +13.3 ps at FF, +17.2 ps at SS (R11: -4.8 ps at SS) | R18, R17 sign-off |
 | Flat timing across the hierarchy | same limits | setup +9.3 ps at SS in func mode (inside the central partition; the top's own paths +62.9 ps, `fill_req_ready` into the fill FIFO +81.4 ps; R16 -22.8 ps, miss), hold +17.2 ps at SS and +5.9 ps at FF; shift mode passes | R17 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231 in R13, central R16 passes); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R13, R15 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.77%, central 0.43%, top 0.51% after routing | R13, R16, R17 |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R18, R17 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.74%, central 0.42%, top 0.51% after routing | R18, R17 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1%, central 56.0%, top 78.3% of the core (cells and macros, fill aside) | R13, R16, R17 sign-off |
+| Utilization after routing | none set | quadrant 54.1%, central 56.0%, top 78.3% of the core (cells and macros, fill aside) | R18, R17 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.82%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R13, R16, R17 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R18, R17 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.78%, 18.9 um (R14: 26.5 um, miss), after the routed ECO moved a repair cell into reach | R13, R16, R17 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.6 ps (worst corner) and 47.5 ps; central 48.6 ps at FF (R15 51.8 ps, miss) and 55.0 ps; top 21.8 ps at SS, 9.7 ps at FF (R16 43.6 ps at FF; R14: 51.6 ps at FF, miss) and 36.8 ps | R13, R16, R17 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.78%, 18.9 um (R14: 26.5 um, miss), after the routed ECO moved a repair cell into reach | R18, R17 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 34.0 ps (worst corner) and 48.1 ps; central 55.1 ps at FF (miss; R16 48.6 ps) and 51.5 ps; top 21.8 ps at SS, 9.7 ps at FF (R16 43.6 ps at FF; R14: 51.6 ps at FF, miss) and 36.8 ps | R18, R17 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,822 scan flops on exactly one chain | R17 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.3 mW, central 68.0 mW, top 234.2 mW for the whole CCU (the partitions at their own runs' power) | R13, R16, R17 sign-off |
+| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.9 mW, top 234.2 mW for the whole CCU (R17, on the partitions of R13 and R16) | R18, R17 sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -75,10 +73,11 @@ Closed:
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
   on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
-- The quadrant partition: SIGNOFF PASS, and its own layout checks pass (R13).
-- The central partition: SIGNOFF PASS (R16, 27 passed; setup +4.3 ps, port-register skew 48.6 ps
-  at FF, R15 51.8 ps), after the ECO moved a far port register to a nearer leaf and the closing
-  stage's Vt swaps repaired what the whole reroute moved. Its own layout and floorplan checks pass.
+- The quadrant partition: SIGNOFF PASS, rebuilt from an empty build folder by `make signoff`
+  (R18, 27 passed; R13 before it), and its own layout and floorplan checks pass.
+- The central partition's hold after its whole reroute (R18: +25.1 ps at SS, +6.1 ps at FF; the
+  first R18 build -1.1 ps at SS), by 12 ps of hold and 10% of slew kept in hand before the
+  reroute, and the closing stage's slew round (30dc0eb). Its own layout and floorplan checks pass.
 - The central partition's hold and slew (R15: hold +27.7 ps at SS and +6.6 ps at FF, no slew miss;
   R13 -0.37 ps and 0.3295 ns), by the routed ECO's hold buffer and slew buffers and a whole
   reroute on the guides, which the router closed in nine passes where rerouting the changed nets
@@ -86,7 +85,7 @@ Closed:
 - The top built on the central partition's R16 views (R17): the macros check passes with them,
   setup +57.3 ps at SS, hold +13.3 ps at FF, port-register skew 21.8 ps; all other checks pass
   but levels (see the open list). Its own layout and floorplan checks pass, and the scan flush
-  passes on all 44 chains.
+  passes on all 44 chains. That layout went with the lost build folder.
 - Flat timing across the hierarchy (R17: setup +9.3 ps at SS, hold +5.9 ps at FF, both modes;
   R16 -22.8 ps), after the fill request FIFO let `fill_req_ready` select at the flops (ae3b5a0,
   proven equivalent) and the routed ECO's swaps took the input paths under 40 ps (c8fcff8).
@@ -110,26 +109,28 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run (R17) FAILED on levels alone: the partitions' passing runs (R13,
-  R16) were made before the top's RTL change of ae3b5a0, which their bench reads. Their layouts
-  and views are unchanged; both partitions' whole runs, made again at 5ae04e9, pass with the same
-  figures, and the top's levels check run alone then passes (SIGNOFF PARTIAL). The whole top run
-  after them has not been made, so the top is not signed off. Not in `signoff/pending`, since
-  the next whole run is expected to pass the check and a row under which nothing fails must go.
-- R17's global routing of the top ended with overflow on 33 edges, all in quadrant 0's north
-  port strip (R14: none); detailed routing closed them (0 violations in 23 passes), and the cause
-  was not studied.
+- The central partition (R18) misses two limits after its ECO's whole reroute: port-register skew
+  55.1 ps at FF (3 of 1,559 port registers, limit 50 ps; R16 48.6 ps) and one pin at 0.3201 ns of
+  slew (limit 0.32 ns). The closing stage's SLVT swap of the late registers' leaf broke setup
+  (-1.9 ps), and the slow pin's driver has no LVT twin. Both are rows in `signoff/pending`. Each
+  whole reroute moves these figures by a few ps, so the repair after it must not depend on one
+  more reroute.
+- The top has not been built on the R18 partitions. A probe build (R18, scripts of a6147b3, on
+  the first R18 central views) met timing at the tree stage (+9.8 ps at SS) but collapsed in
+  global routing: the hold repair found 593 endpoints, the worst of them register paths about
+  60 ps worse on the router's estimate than on the placement's, put in 679 delay cells where there was no room, and the
+  incremental routes sent the displaced nets over the central partition (3,075 congested tiles,
+  setup -3.2 ns on the estimate). The cause of the hold shift and a repair that the routes can
+  absorb are still to be found. Until then the top has no sign-off run at the present commit, and
+  neither the scan flush nor flat timing has run on the present partitions.
+- `make signoff` has still not completed end to end. R18 ran it from an empty build folder: both
+  partitions reached GDS and their whole sign-off runs in about 2 h 50 min; the top then needs its
+  build (about 2.5 hours in R17) and a whole run of about 90 minutes.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
   bank; the interface sets no bound, and the central partition bounds the wait to two batches.
-- `make signoff` has not been run end to end. R12 started it from an empty build folder and ran
-  out of session time in the central partition's detailed routing; R15 started it again and
-  stopped it after the tree stage, to keep memory for the ECO runs. In R13 the partitions were
-  rebuilt from synthesis through make targets in work trees, side by side, to views in about three
-  hours (the central partition's global routing now takes 15 minutes, its detailed routing 100);
-  the top and the sign-off runs come on top of that.
 
 ### RTL freeze
 
