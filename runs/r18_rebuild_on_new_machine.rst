@@ -127,11 +127,32 @@ same tree database) show where it breaks:
   clock and an inverter with 2.9 ns of delay into quadrant 0.
 - Legalizing only the 679 new cells (the others locked) still moved them
   7,617 um in all and gave -3,522 ps.
+- Keeping the central partition typed as a core cell through the
+  incremental routes (a block only while cells are legalized) gave
+  -3,799 ps. The partition's type is therefore not the cause: the delay
+  cells find no room near their nets in the west strip and the channels,
+  and their nets are routed far around.
 
-The cause of the 60 ps hold shift between the placement and the routing
-estimate, and a repair that the incremental route can absorb, are still
-open. The second run's top build on the final central views goes through
-the same scripts.
+The second run's top, built on the final central views with the same
+scripts, went through: its global-route hold repair put in 199 delay cells,
+legalizing them moved cells 1,147 um in all, and no tile was congested::
+
+   TIMING ccu_top cts ss setup WNS 10.7 ps, hold WNS 23.5 ps
+   [INFO RSZ-0032] Inserted 199 hold buffers.
+   ROUTE ccu_top: 0 congested tiles after repair, over the three reports
+   TIMING ccu_top grt ss setup WNS -3.8 ps, TNS -7.4 ps, hold WNS 28.5 ps
+   TIMING ccu_top grt ff setup WNS 163.8 ps, TNS 0.0 ps, hold WNS 12.0 ps
+   STAGE ccu_top detailed_route 2178.5 s
+   ROUTE ccu_top: 0 router violations
+
+So the collapse depends on how many delay cells the routing stage has to
+place, and the stage has no guard against it. A first attempt at one, a
+hold repair on a first global route at the end of the tree stage followed
+by the routing stage on a fresh route, was tried on the probe's tree
+database; it did not help, since the routing stage's report already listed
+3,150 congested tiles when that trial was stopped (not kept). Why the
+probe's tree left 593 hold misses on the routed estimate, and the final
+tree 199, was not studied.
 
 Figures
 =======
@@ -200,9 +221,9 @@ and found no judged marker; the router left no violation at either level.
 Our own layout checks (SLVT share, spare kits, drop split) and the
 floorplan check pass at both partitions on the R18 databases.
 
-Not run or not finished: the top's build on the final views, its whole
-sign-off run, the scan flush and flat timing, so ``make signoff`` has
-still not completed end to end.
+Not finished when this record was written: the top's ECO, GDS and whole
+sign-off run on the final views, the scan flush and flat timing, so
+``make signoff`` has still not completed end to end.
 
 .. image:: images/ccu_quadrant_r18.png
 

@@ -23,9 +23,9 @@ folder of runs R13 to R17 was lost, and in run R18 `make signoff` rebuilt both p
 an empty build folder to GDS with the scripts of 30dc0eb. The quadrant ends **SIGNOFF PASS**.
 The central partition ends **SIGNOFF FAIL** on two small misses that its ECO's whole reroute
 left: port-register skew 55.1 ps at FF against 50 ps, and one pin at 0.3201 ns against 0.32 ns
-of slew. Both stand in `signoff/pending`. The top has not yet been built on the R18 partitions:
-on a probe build its global routing collapsed after the hold repair (setup -3.2 ns on the
-router's estimate), which is the next work. The top's last routed layout (R17, on the
+of slew. Both stand in `signoff/pending`. The top has no whole sign-off run on the R18 partitions yet:
+it is being built on them by the same `make signoff` run, and its whole run had not finished
+when this was written. The top's last routed layout (R17, on the
 partitions of R13 and R16, now gone) passed every check of its whole sign-off run but levels, and
 our own flat timing (setup +9.3 ps at SS, hold +5.9 ps at FF). Figures come from runs R18 and R17
 (`runs/r18_rebuild_on_new_machine.rst`, `runs/r17_top_on_central_r16.rst`):
@@ -115,17 +115,21 @@ Open:
   (-1.9 ps), and the slow pin's driver has no LVT twin. Both are rows in `signoff/pending`. Each
   whole reroute moves these figures by a few ps, so the repair after it must not depend on one
   more reroute.
-- The top has not been built on the R18 partitions. A probe build (R18, scripts of a6147b3, on
-  the first R18 central views) met timing at the tree stage (+9.8 ps at SS) but collapsed in
-  global routing: the hold repair found 593 endpoints, the worst of them register paths about
-  60 ps worse on the router's estimate than on the placement's, put in 679 delay cells where there was no room, and the
-  incremental routes sent the displaced nets over the central partition (3,075 congested tiles,
-  setup -3.2 ns on the estimate). The cause of the hold shift and a repair that the routes can
-  absorb are still to be found. Until then the top has no sign-off run at the present commit, and
-  neither the scan flush nor flat timing has run on the present partitions.
+- The top's whole sign-off run on the R18 partitions. `make signoff` built the top on them at
+  30dc0eb through detailed routing (global route -3.8 ps at SS, no congested tile; 0 router
+  violations after 2,179 s) and went on into the routed ECO; its ECO, GDS, whole run, scan
+  flush and flat timing had not finished when this was written. The top's status above is
+  therefore still that of R17.
+- The top's routing stage has no guard against a large hold repair. A probe build on the first
+  R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
+  on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
+  4,940 cells moved in legalization, whose nets the incremental route sent around the central
+  partition (3,075 congested tiles). On the final views the same stage put in 199 cells and
+  went through. The cause of the difference was not studied (R18).
 - `make signoff` has still not completed end to end. R18 ran it from an empty build folder: both
-  partitions reached GDS and their whole sign-off runs in about 2 h 50 min; the top then needs its
-  build (about 2.5 hours in R17) and a whole run of about 90 minutes.
+  partitions reached GDS and their whole sign-off runs in about 2 h 50 min, and the top's build
+  reached detailed routing about 70 minutes after its start; its ECO, GDS and whole run of about
+  90 minutes were still to come when this was written.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
