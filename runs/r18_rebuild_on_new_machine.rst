@@ -154,6 +154,50 @@ database; it did not help, since the routing stage's report already listed
 probe's tree left 593 hold misses on the routed estimate, and the final
 tree 199, was not studied.
 
+The top on the R18 partitions
+=============================
+
+The run went on to the top's routed ECO, GDS and whole sign-off run::
+
+   TIMING ccu_top eco swapped ss setup WNS 41.5 ps, hold WNS -6.8 ps
+   ECO ccu_top: 2 misses left after the swaps, repaired with rerouting
+   TIMING ccu_top eco after ss setup WNS 41.5 ps, hold WNS 5.3 ps
+   TIMING ccu_top eco after ff setup WNS 184.1 ps, hold WNS 6.2 ps
+   CLOSE ccu_top: no change
+   PASS  routing      6 of 6 items passed, 2192 s
+   PASS  drc          3 of 3 items passed, 2450 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail ccu_central: build/signoff/ccu_central/report.json says FAIL
+   SIGNOFF FAIL ccu_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top passes but levels, which reads the central
+partition's failing run; a row for it now stands in ``signoff/pending``.
+The top's figures: setup +37.8 / +134.1 / +187.8 ps at SS / TT / FF, hold
++5.3 / +11.2 / +6.2 ps, port-register skew 26.0 ps at SS (R17 21.8 ps),
+clock slew 48.1 ps, static drop 0.90% (VDD) and 0.76% (VSS), utilization
+78.3%, 234.0 mW, the DRC deck on 303 of 1512 windows with no judged
+marker. Our own checks on it pass: SLVT 0.55% of cells, spare kits 3.86%
+of cell area and 18.1 um of reach, channels 9.544 to 9.936 um, the M7
+reservation, the drop split, the floorplan check, and the scan flush on
+all 44 chains (36,825 scan flops). Flat timing across the hierarchy
+passes: func setup +4.3 ps at SS, hold +5.2 ps at SS and +6.0 ps at FF,
+shift mode too.
+
+``make signoff`` thus completed end to end for the first time, in two
+calls (the second reused the first's partition stages up to routing)::
+
+   PASS build/ccu_top                5700 s, log build/signoff-logs/build-ccu_top.log
+   PASS flat_timing                  PASS flat_timing: 2 modes at SS and FF
+   PASS layout/ccu_top               LAYOUT ccu_top: 5 of 5 checks passed on build/flow/ccu_top/final.odb
+   FAIL signoff/ccu_central          SIGNOFF FAIL ccu_central (not signed off): 25 passed; failed: clocks, electrical; ..., 992 s
+   FAIL signoff/ccu_top              SIGNOFF FAIL ccu_top (not signed off): 28 passed; failed: levels; ..., 2455 s
+   13 passed, 2 failed
+
+From the first call's start to the summary took about 6 h 30 min, with
+the stop and the central partition's second ECO inside it.
+
+.. image:: images/ccu_top_r18.png
+
 Figures
 =======
 
@@ -221,9 +265,8 @@ and found no judged marker; the router left no violation at either level.
 Our own layout checks (SLVT share, spare kits, drop split) and the
 floorplan check pass at both partitions on the R18 databases.
 
-Not finished when this record was written: the top's ECO, GDS and whole
-sign-off run on the final views, the scan flush and flat timing, so
-``make signoff`` has still not completed end to end.
+The central partition's two misses, and through them the top's levels
+check, are what stands between this run and sign-off.
 
 .. image:: images/ccu_quadrant_r18.png
 

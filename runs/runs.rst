@@ -356,6 +356,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - n/a
      - 2,405.2
      - n/a
+   * - R18
+     - 30dc0eb
+     - ccu_top
+     - rebuilt on the R18 partitions by ``make signoff``, GDS, whole sign-off run (FAIL on levels alone, which reads the central partition's failing run)
+     - +37.8
+     - 0.0
+     - +6.2 at FF, +5.3 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 2,373.2
+     - 78.3%
 
 Records:
 
@@ -427,7 +438,8 @@ Records:
   central partition's R16 views to GDS, with its whole sign-off run, flat
   timing and the layout picture.
 - ``r18_rebuild_on_new_machine.rst``: ``make signoff`` from an empty build
-  folder, the partitions rebuilt to GDS (quadrant PASS, central FAIL on
-  port-register skew and one slew pin), the reroute margins and closing
-  slew round, and the top's global routing collapse on a probe build, with
-  the partitions' layout pictures.
+  folder completed end to end for the first time (quadrant PASS, central
+  FAIL on port-register skew and one slew pin, top FAIL on levels alone,
+  flat timing and scan flush pass), the reroute margins and closing slew
+  round, and the top's global routing collapse on a probe build, with the
+  layout pictures.

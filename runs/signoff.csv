@@ -41,15 +41,15 @@ ccu_top,bench_refill_lines_per_cycle,0.679
 ccu_top,bench_uniform_hit_latency_cycles,6
 ccu_top,bench_workload_window_end_ns,5061
 ccu_top,bench_workload_window_start_ns,3061
-ccu_top,cell_area_um2,2347.38
+ccu_top,cell_area_um2,2373.23
 ccu_top,core_area_um2,147819
 ccu_top,die_area_um2,148268
 ccu_top,excepted_endpoints,0
 ccu_top,exceptions,2
-ccu_top,hold_slack_ns,0.013265
+ccu_top,hold_slack_ns,0.005286
 ccu_top,period_ns,1
-ccu_top,power_mw,234.158
-ccu_top,setup_slack_ns,0.05727
+ccu_top,power_mw,234.005
+ccu_top,setup_slack_ns,0.037828
 ccu_top,synth_cells,5003
-ccu_top,timed_endpoints,24664
-ccu_top,wire_length_um,234011
+ccu_top,timed_endpoints,24670
+ccu_top,wire_length_um,216856

@@ -9,57 +9,51 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r17.png)
+![Routed top level](runs/images/ccu_top_r18.png)
 
-The routed top level (run R17 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R18 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below); one change since the freeze,
-the fill request FIFO of the top (ae3b5a0), has the flat timing of R16 as its reason. The build
-folder of runs R13 to R17 was lost, and in run R18 `make signoff` rebuilt both partitions from
-an empty build folder to GDS with the scripts of 30dc0eb. The quadrant ends **SIGNOFF PASS**.
-The central partition ends **SIGNOFF FAIL** on two small misses that its ECO's whole reroute
-left: port-register skew 55.1 ps at FF against 50 ps, and one pin at 0.3201 ns against 0.32 ns
-of slew. Both stand in `signoff/pending`. The top has no whole sign-off run on the R18 partitions yet:
-it is being built on them by the same `make signoff` run, and its whole run had not finished
-when this was written. The top's last routed layout (R17, on the
-partitions of R13 and R16, now gone) passed every check of its whole sign-off run but levels, and
-our own flat timing (setup +9.3 ps at SS, hold +5.9 ps at FF). Figures come from runs R18 and R17
-(`runs/r18_rebuild_on_new_machine.rst`, `runs/r17_top_on_central_r16.rst`):
+the fill request FIFO of the top (ae3b5a0), has the flat timing of R16 as its reason. In run R18
+`make signoff` rebuilt every level from an empty build folder to GDS and completed end to end for
+the first time, with the scripts of 30dc0eb: 13 of its 15 items pass. The quadrant ends
+**SIGNOFF PASS**. The central partition ends **SIGNOFF FAIL** on two small misses that its ECO's
+whole reroute left: port-register skew 55.1 ps at FF against 50 ps, and one pin at 0.3201 ns
+against 0.32 ns of slew. The top ends **SIGNOFF FAIL** on levels alone, which reads the central
+partition's run; every other check of the top passes. These three items stand in
+`signoff/pending`. Flat timing across the hierarchy, the scan flush and every own check pass.
+Figures come from run R18 (`runs/r18_rebuild_on_new_machine.rst`):
 
-- ccu_quadrant and ccu_central: R18, `make signoff SIGNOFF_RECORD=1` from an empty build folder,
-  synthesis to routing with the scripts of a6147b3, the routed ECO, closing stage, views and
-  sign-off with those of 30dc0eb (the quadrant's ECO database is the same file under both).
-- ccu_top: R17, from synthesis to the route stage with the scripts and RTL of ae3b5a0, the routed
-  ECO, closing stage, final stage and GDS with those of bd3dfcc, on the quadrant's R13 and the
-  central partition's R16 views; sign-off, the flat timing and our own checks at 5ae04e9. Its
-  figures are those of a layout that the present partitions do not match.
+- Every level: `make signoff SIGNOFF_RECORD=1` from an empty build folder, synthesis to routing
+  of the partitions with the scripts of a6147b3, everything after with those of 30dc0eb (the
+  quadrant's ECO database is the same file under both), the top from synthesis at 30dc0eb.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +4.3 ps; central +2.1 ps; top +57.3 ps (TT +155.0, FF +206.8; R16 +8.6) | R18, R17 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +16.0 ps; central +6.1 ps at FF, +25.1 ps at SS (first R18 build: -1.1 ps at SS, miss); top +13.3 ps at FF, +17.2 ps at SS (R11: -4.8 ps at SS) | R18, R17 sign-off |
-| Flat timing across the hierarchy | same limits | setup +9.3 ps at SS in func mode (inside the central partition; the top's own paths +62.9 ps, `fill_req_ready` into the fill FIFO +81.4 ps; R16 -22.8 ps, miss), hold +17.2 ps at SS and +5.9 ps at FF; shift mode passes | R17 |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +4.3 ps; central +2.1 ps; top +37.8 ps (TT +134.1, FF +187.8; R17 +57.3) | R18 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +16.0 ps; central +6.1 ps at FF, +25.1 ps at SS (first R18 build: -1.1 ps at SS, miss); top +6.2 ps at FF, +5.3 ps at SS (R11: -4.8 ps at SS) | R18 sign-off |
+| Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes | R18 |
 | Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R18, R17 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.74%, central 0.42%, top 0.51% after routing | R18, R17 |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R18 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.74%, central 0.42%, top 0.55% after routing | R18 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1%, central 56.0%, top 78.3% of the core (cells and macros, fill aside) | R18, R17 sign-off |
+| Utilization after routing | none set | quadrant 54.1%, central 56.0%, top 78.3% of the core (cells and macros, fill aside) | R18 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R18, R17 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R18 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.78%, 18.9 um (R14: 26.5 um, miss), after the routed ECO moved a repair cell into reach | R18, R17 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 34.0 ps (worst corner) and 48.1 ps; central 55.1 ps at FF (miss; R16 48.6 ps) and 51.5 ps; top 21.8 ps at SS, 9.7 ps at FF (R16 43.6 ps at FF; R14: 51.6 ps at FF, miss) and 36.8 ps | R18, R17 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,822 scan flops on exactly one chain | R17 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.86%, 18.1 um (R14: 26.5 um, miss) | R18 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 34.0 ps (worst corner) and 48.1 ps; central 55.1 ps at FF (miss; R16 48.6 ps) and 51.5 ps; top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps | R18 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain | R18 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.9 mW, top 234.2 mW for the whole CCU (R17, on the partitions of R13 and R16) | R18, R17 sign-off |
+| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.9 mW, top 234.0 mW for the whole CCU | R18 sign-off |
 | Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -82,12 +76,14 @@ Closed:
   R13 -0.37 ps and 0.3295 ns), by the routed ECO's hold buffer and slew buffers and a whole
   reroute on the guides, which the router closed in nine passes where rerouting the changed nets
   alone stopped with DRT-1231. Its own layout checks pass.
-- The top built on the central partition's R16 views (R17): the macros check passes with them,
-  setup +57.3 ps at SS, hold +13.3 ps at FF, port-register skew 21.8 ps; all other checks pass
-  but levels (see the open list). Its own layout and floorplan checks pass, and the scan flush
-  passes on all 44 chains. That layout went with the lost build folder.
-- Flat timing across the hierarchy (R17: setup +9.3 ps at SS, hold +5.9 ps at FF, both modes;
-  R16 -22.8 ps), after the fill request FIFO let `fill_req_ready` select at the flops (ae3b5a0,
+- The top rebuilt on the R18 partitions: every check of its whole run passes but levels (see
+  the open list), setup +37.8 ps at SS, hold +5.3 ps at SS and +6.2 ps at FF, port-register skew
+  26.0 ps. Its own layout and floorplan checks pass, and the scan flush passes on all 44 chains
+  (R18; R17 on the earlier partitions).
+- `make signoff` end to end from an empty build folder (R18): 13 of 15 items pass, the misses
+  being the central partition's and the top's sign-off verdicts.
+- Flat timing across the hierarchy (R18: setup +4.3 ps at SS, hold +5.2 ps at SS and +6.0 ps
+  at FF, both modes; R17 +9.3 ps; R16 -22.8 ps), after the fill request FIFO let `fill_req_ready` select at the flops (ae3b5a0,
   proven equivalent) and the routed ECO's swaps took the input paths under 40 ps (c8fcff8).
 - Hold repair moved to the tree stage: the central partition's global routing took 15 minutes
   (R12: about two hours).
@@ -115,21 +111,16 @@ Open:
   (-1.9 ps), and the slow pin's driver has no LVT twin. Both are rows in `signoff/pending`. Each
   whole reroute moves these figures by a few ps, so the repair after it must not depend on one
   more reroute.
-- The top's whole sign-off run on the R18 partitions. `make signoff` built the top on them at
-  30dc0eb through detailed routing (global route -3.8 ps at SS, no congested tile; 0 router
-  violations after 2,179 s) and went on into the routed ECO; its ECO, GDS, whole run, scan
-  flush and flat timing had not finished when this was written. The top's status above is
-  therefore still that of R17.
+- The top's levels check fails while the central partition's run fails (R18). It is a row in
+  `signoff/pending`, and clears once the central partition passes.
 - The top's routing stage has no guard against a large hold repair. A probe build on the first
   R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
   on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
   4,940 cells moved in legalization, whose nets the incremental route sent around the central
   partition (3,075 congested tiles). On the final views the same stage put in 199 cells and
   went through. The cause of the difference was not studied (R18).
-- `make signoff` has still not completed end to end. R18 ran it from an empty build folder: both
-  partitions reached GDS and their whole sign-off runs in about 2 h 50 min, and the top's build
-  reached detailed routing about 70 minutes after its start; its ECO, GDS and whole run of about
-  90 minutes were still to come when this was written.
+- `make signoff` takes about 6.5 hours from an empty build folder (R18, in two calls), most of
+  it in the partitions' detailed routing and the central partition's whole reroute.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
