@@ -167,7 +167,7 @@ configuration budget.
      - out
      - W
      - 550
-     - L1 bank that asks, valid with ``fill_req_valid``; with two banks bit 1 is always 0
+     - L1 bank that asks, valid with ``fill_req_valid``
    * - ``fill_req_line``
      - 35
      - out
@@ -303,9 +303,10 @@ Late-return contract
   younger load of W. A late pass of W therefore belongs to the oldest load of
   W that still waits for late passes.
 - The order between warps, and among the lines of one load, is free.
-- A late pass can come any number of cycles after acceptance. There is no
-  upper bound at the port, because it depends on L1 misses and the L2. Every
-  load finishes as long as the L2 answers every fill request.
+- Every late pass of a load comes after its cycle 6, and it can come any
+  number of cycles after acceptance. There is no upper bound at the port,
+  because it depends on L1 misses and the L2. Every load finishes as long as
+  the L2 answers every fill request.
 
 Late timing
 -----------
@@ -333,7 +334,8 @@ load's acceptance at edge A.
      - ``req_ready`` 0 from cycle r + 2, L0 written at the end of cycle
        r + 5, the oldest waiting load's late pass in cycle r + 8
    * - L1 round trip, quadrant request to quadrant response
-     - (figure pending RTL)
+     - 9 cycles for a line that the L1 holds, so the request in cycle 5
+       brings the line back in cycle 14 and the late pass in cycle 22
 
 Each L0 fill takes two pipeline slots in which no load is accepted. Other
 loads that waited on the same line retry from the L0 after the fill.
@@ -348,7 +350,9 @@ as the L2 returns it. A lane gets zero when its slot is unbound or
 ``offset_i[15:5]`` is at or beyond the slot's size.
 
 The CCU never reads a line again while it holds it. Memory under a bound
-slot must not change until the slot is rebound or unbound.
+slot must not change until the BIND or UNBIND that ends the binding has
+finished, with ``cfg_ready`` 1 again, because loads accepted before the ports
+close still read it with the old binding.
 
 Configuration port
 ==================
@@ -387,7 +391,8 @@ Packets
      - register address ``[7:0]``
    * - other
      - 0x0, 0x5 to 0xF
-     - accepted and ignored
+     - accepted and ignored, with ``cfg_ready`` 0 in the decode cycle
+       (cycle 1) only and 1 again from cycle 2
 
 Bits not named are ignored and should be driven 0.
 
@@ -416,7 +421,8 @@ PRELOAD
    sequencer idle starts at once and ``cfg_ready`` is 1 again from cycle 2,
    so READs and ignored packets are accepted while it runs. The first lookup
    reaches the central partition in cycle 4. A PRELOAD with count 0 issues
-   nothing but still waits for the sequencer to be idle.
+   nothing and does not make STATUS bit 0 read 1, though it still waits for
+   the sequencer to be idle.
 
 BIND and UNBIND
    BIND binds the slot to ``size`` lines from ``base``, replacing any earlier
@@ -465,7 +471,9 @@ reads 0. All registers read 0 after reset.
    * -
      -
      - 6:4
-     - L1 fills outstanding, 0 to ``L1_BANKS``
+     - number of banks whose fill register is busy, from the miss that takes
+       it until the returned line is written into the bank (0 to
+       ``L1_BANKS``)
    * -
      -
      - 8
@@ -498,23 +506,24 @@ reads 0. All registers read 0 after reset.
 For a READ accepted at edge A, STATUS is sampled in the central partition at
 edge A+4. Bit 0 then shows the sequencer as it stood after edge A+1, because
 the sequencer's busy flag passes a link flop and an input register of the
-central partition. Bits 6:4 show the fills outstanding in the central
-partition at edge A+4. No READ can be accepted during a drain, so none can see
-a table write half done.
+central partition. Bits 6:4 count the fill registers busy at edge A+4, which
+can include a fill whose request has not yet left the central partition. No
+READ can be accepted during a drain, so none can see a table write half done.
 
 Fill port
 =========
 
 The CCU sends a fill request for each L1 miss, demand or preload, of a line
-within a bound slot's size. Each L1 bank
-has at most one fill outstanding, so at most ``L1_BANKS`` requests are
-outstanding and every id in flight is unique. ``fill_req_valid``,
-``fill_req_id`` and ``fill_req_line`` come from registers and hold until the
-request is accepted at an edge where ``fill_req_valid`` and
-``fill_req_ready`` are both 1. ``fill_req_ready`` may be 0 for any time. The
-order of requests between banks is free. A miss that leaves the central
-partition in cycle c reaches the pins in cycle c + 2 when no other request
-waits.
+within a bound slot's size. The top has two L1 banks (``L1_BANKS`` = 2). The
+bank of a line, and so the ``fill_req_id`` of its request, is bit 0 of its
+line index, and bit 1 of the id is always 0. Each L1 bank has at most one fill
+outstanding, so at most ``L1_BANKS`` requests are outstanding and every id in
+flight is unique. ``fill_req_valid``, ``fill_req_id`` and ``fill_req_line``
+come from registers and hold until the request is accepted at an edge where
+``fill_req_valid`` and ``fill_req_ready`` are both 1. ``fill_req_ready`` may
+be 0 for any time. The order of requests between banks is free. A miss that
+leaves the central partition in cycle c reaches the pins in cycle c + 2 when
+no other request waits.
 
 The three request outputs are the head of a 4-entry FIFO whose entries move
 toward the head as requests leave. While ``fill_req_valid`` is 0,

@@ -98,7 +98,10 @@ The central partition has one parameter, ``L1_BANKS``. Four banks are planned
 and two are accepted. It changes the bank mapping, the arbitration and the
 crossbar sources, not the macro count. The value is fixed after the first
 synthesis to the one whose cell count is nearest the estimate above, and the
-top instantiates ``ccu_central`` with no parameter override.
+top instantiates ``ccu_central`` with no parameter override. The top has two
+L1 banks (``L1_BANKS`` = 2, the default of ``ccu_central``), so the bank of a
+line and the ``fill_req_id`` of its fill are bit 0 of the line index, and
+bit 1 of the id is 0.
 
 Clocking and reset
 ==================
@@ -115,7 +118,8 @@ Clocking and reset
    * - Mode ``func``
      - ``clk`` at 1,000 ps, ``scan_enable`` held 0 by case analysis
    * - Mode ``shift``
-     - ``clk`` at 10,000 ps (100 MHz scan clock), ``scan_enable`` held 1
+     - ``clk`` at 10,000 ps (100 MHz scan clock), ``scan_enable`` free and
+       timed from its port against the 2,000 ps budget
    * - Uncertainty
      - setup 30 ps, hold 8 ps, both modes
    * - Corners
@@ -458,9 +462,10 @@ In every cycle each bank picks one eligible entry from the four quadrant
 queues and the preload queue, rotating priority among the sources. A fill
 write takes the pick slot ahead of any lookup. A quadrant already chosen by
 another bank in the same cycle is skipped, so the 4x4 return crossbar
-delivers at most one line to each quadrant per cycle. The plan puts the round
-trip from a quadrant's L1 request to its response at about 10 cycles
-(figure pending RTL).
+delivers at most one line to each quadrant per cycle. On an idle CCU a line
+that the L1 holds comes back 9 cycles after the quadrant's request. For a
+load whose first line misses the L0, the request leaves in cycle 5, the line
+is back at the quadrant in cycle 14 and the late pass comes in cycle 22.
 
 Misses and fills
 ----------------
@@ -1559,6 +1564,8 @@ partition and for the top. Scripts of our own cover what it does not measure:
 
 CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
 every level, and the flow through global placement. ``make signoff`` rebuilds
-every level from a clean checkout to GDS, revision B included, and runs the
-command and these scripts. Figures that rest on the typical-only fakeram views
+the three levels of the base (revision A) from a clean checkout to GDS, with
+the partitions' LEF and Liberty views, runs the ``signoff`` command at each
+level and these scripts, and prints one summary. Revision B is not built
+yet. Figures that rest on the typical-only fakeram views
 are estimates.
