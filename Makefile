@@ -12,7 +12,7 @@ help:
 	@echo "make lint        Verilator lint of the RTL"
 	@echo "make signoff     every level to GDS, the sign-off command and our own checks, one summary"
 	@echo "                 (SIGNOFF_RECORD=1 renews runs/signoff.csv from the whole runs)"
-	@echo "make views       the hand-off views of every level (GDS, LEF, Liberty, netlist, DEF, SPEF)"
+	@echo "make views       the hand-off views of every level (GDS, LEF, Liberty, netlist, DEF, SPEF, SDC)"
 	@echo "make STAGE-LEVEL flow stages synth floorplan pdn global place cts grt route eco final gds, LEVEL in $(LEVELS)"
 	@echo "make abstract-LEVEL   a partition's LEF and Liberty views, LEVEL ccu_quadrant or ccu_central"
 
@@ -47,6 +47,9 @@ views: gds-ccu_top abstract-ccu_quadrant abstract-ccu_central
 	    cp build/flow/$$level/final.$$kind build/views/$$level/$$level.$$kind || exit 1; \
 	  done; \
 	  cp build/flow/$$level/final_pg.v build/views/$$level/$${level}_pg.v || exit 1; \
+	  for mode in func shift; do \
+	    cp $(SDC_DIR)/$${level}_$$mode.sdc build/views/$$level/ || exit 1; \
+	  done; \
 	done
 	@for level in ccu_quadrant ccu_central; do \
 	  cp build/flow/$$level/$$level.lef build/flow/$$level/$${level}_*.lib build/views/$$level/ || exit 1; \

@@ -14,8 +14,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # MODE
-# Shift mode: scan_enable is held high, so scan flops take SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_enable]
+# scan_enable is left free in shift mode rather than held at 1, so that its
+# own tree to the scan flops and the clock-gate test pins is timed against
+# its budget below. Both inputs of every scan mux are then timed at the scan
+# clock, the shift path among them.
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -97,6 +97,19 @@ level_checks() {
   read status seconds <<< "$(run floorplan-$level env LEVEL=$level DB=build/flow/$level/final.odb \
     openroad -exit -no_init -threads $threads scripts/check_floorplan.tcl)"
   record $status floorplan/$level "$(grep -h '^FLOORPLAN' "$logs/floorplan-$level.log" | tail -1)"
+  # The compare margin reads the central partition's sign-off netlist and
+  # parasitics, and the stub fault needs a routed database.
+  if [ $level = ccu_central ]; then
+    read status seconds <<< "$(run compare_margin bash scripts/run_compare_margin.sh)"
+    record $status compare_margin "$(grep -h '^\(PASS\|FAIL\) compare_margin' "$logs/compare_margin.log" | tail -1)"
+    read status seconds <<< "$(run compare_margin_fault env MARGIN_WORK=build/compare-margin-fault bash scripts/run_compare_margin.sh --fault)"
+    record $status compare_margin_fault "$(grep -h '^\(PASS\|FAIL\) fault' "$logs/compare_margin_fault.log" | tail -1)"
+  fi
+  if [ $level = ccu_quadrant ]; then
+    read status seconds <<< "$(run faults-routed env FAULTS="spares:build/flow/ccu_quadrant/final.odb" \
+      bash scripts/checks/fault_layout_checks.sh)"
+    record $status faults/routed "$(grep -h '^FAULTS' "$logs/faults-routed.log" | tail -1)"
+  fi
 }
 level_checks ccu_quadrant
 level_checks ccu_central

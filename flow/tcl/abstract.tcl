@@ -3,11 +3,13 @@ set stage $::env(STAGE)
 read_db $out/$stage.odb
 
 # The views are written from the SDC without set_driving_cell, because
-# write_timing_model counts the clock port's driver into every arc.
+# write_timing_model counts the clock port's driver into every arc. They are
+# written with scan_enable free too, so that the top's shift mode times it
+# into the partitions; the top's functional SDC holds it at 0 again.
 set source [open [sdc_file func]]
 set filtered [open $out/abstract_$corner.sdc w]
 foreach line [split [read $source] \n] {
-  if { ![regexp {^\s*set_driving_cell} $line] } {
+  if { ![regexp {^\s*set_driving_cell} $line] && ![regexp {^\s*set_case_analysis .*scan_enable} $line] } {
     puts $filtered $line
   }
 }

@@ -1,5 +1,6 @@
 source flow/tcl/setup.tcl
 source flow/tcl/port_registers.tcl
+source flow/tcl/compare_margin.tcl
 set ::clock_tree_built 1
 
 # EXTRACTION
@@ -19,6 +20,7 @@ foreach view_corner $corners {
 }
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
+hold_compare_margin
 
 proc hold_worst {} {
   unset_case_analysis [get_ports scan_enable]

@@ -1,6 +1,7 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
 source flow/tcl/port_registers.tcl
+source flow/tcl/compare_margin.tcl
 load_design $out/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -1215,6 +1216,7 @@ set ::clock_tree_built 1
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+hold_compare_margin
 detailed_placement
 write_db $out/cts_tree.odb
 stage_time tree $stage_start

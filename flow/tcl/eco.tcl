@@ -1,6 +1,8 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
 source flow/tcl/port_registers.tcl
+source flow/tcl/spare_stubs.tcl
+source flow/tcl/compare_margin.tcl
 set ::clock_tree_built 1
 
 # EXTRACTION APART
@@ -32,6 +34,7 @@ extract_apart $out/route.odb before
 # see (R07: 815 cells).
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
+hold_compare_margin
 
 # INPUT PATHS
 # Flat timing measures the input budgets from the register nearest the mean
@@ -912,6 +915,8 @@ puts "ECO $level: $gap_fillers fillers in the gaps of [dict size $affected_rows]
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+# A whole reroute takes the stubs out with every other wire.
+make_spare_stubs
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out/eco_drc.rpt \
   -or_seed 1 -verbose 1 -droute_end_iter $end_iter

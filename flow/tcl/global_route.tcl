@@ -1,5 +1,6 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
+source flow/tcl/compare_margin.tcl
 set ::clock_tree_built 1
 load_design $out/cts.odb
 set_propagated_clock [all_clocks]
@@ -78,6 +79,7 @@ estimate_parasitics -global_routing
 read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+hold_compare_margin
 # The held scan_enable net is repaired too: left to the placement estimate,
 # its branches broke the slew limit after routing (R05).
 unset_case_analysis [get_ports scan_enable]

@@ -10,6 +10,8 @@ mkdir -p "$work"
 #   edge lie beyond 20 um of a kit.
 # heavy: seven copies of every kit are stacked on it, well over 4% of area.
 # broken: one kit loses its NAND2.
+# stubless: one kit's NAND2 output loses its V1 cut and M2 stub (routed
+#   databases only).
 cat > "$work/build.tcl" <<'TCL'
 read_db $::env(SOURCE)
 set block [ord::get_db_block]
@@ -55,8 +57,15 @@ switch $::env(MODE) {
     odb::dbInst_destroy $victim
     incr changed
   }
+  stubless {
+    set net [[[$block findInst spare_${first}_nand2] findITerm Y] getNet]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
 }
-puts "BUILT $::env(MODE), $changed kit cells removed or added"
+puts "BUILT $::env(MODE), $changed kit cells or wires removed or added"
 write_db $::env(BROKEN)
 TCL
 
@@ -65,7 +74,14 @@ run_check "$work/control.log" env LEVEL=$level DB="$source_db" openroad -exit -n
 for item in kits area reach; do
   expect_pass "spares control" spares/$item: "$work/control.log"
 done
-for fault in sparse:reach heavy:area broken:kits; do
+faults="sparse:reach heavy:area broken:kits"
+if grep -q '^SKIP spares/stubs' "$work/control.log"; then
+  echo "SKIP fault spares stubless: $source_db has no signal wires, so the stub item is tried on routed databases only"
+else
+  expect_pass "spares control" spares/stubs: "$work/control.log"
+  faults="$faults stubless:stubs"
+fi
+for fault in $faults; do
   mode=${fault%:*}
   item=${fault#*:}
   if build_input "spares $mode" "$work/build.tcl" "$source_db" "$work/$mode.odb" MODE=$mode; then

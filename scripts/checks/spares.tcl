@@ -157,4 +157,105 @@ if { [dict size $whole] == 0 } {
     [llength $cells] $worst $worst_cell [llength $far] $reach_limit [expr {$far == {} ? "" : ": [first_few $far]"}]]
 }
 
+# PIN STUBS
+# Every signal pin of a kit must reach M2 through a V1 cut that stands on
+# the pin's own M1 shape, so that a metal-only change needs no new cut.
+# Stubs are made at routing, so a database without signal wires is not
+# judged here.
+proc pin_bars { term } {
+  set inst [$term getInst]
+  set cell_box [$inst getBBox]
+  set orient [$inst getOrient]
+  set bars {}
+  foreach mpin [[$term getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] != "M1" } { continue }
+      set x_min [$box xMin]
+      set x_max [$box xMax]
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      if { $orient in {MY R180} } {
+        lassign [list [expr {[$cell_box getDX] - $x_max}] [expr {[$cell_box getDX] - $x_min}]] x_min x_max
+      }
+      if { $orient in {MX R180} } {
+        lassign [list [expr {[$cell_box getDY] - $y_max}] [expr {[$cell_box getDY] - $y_min}]] y_min y_max
+      }
+      lappend bars [list [expr {[$cell_box xMin] + $x_min}] [expr {[$cell_box yMin] + $y_min}] \
+        [expr {[$cell_box xMin] + $x_max}] [expr {[$cell_box yMin] + $y_max}]]
+    }
+  }
+  return $bars
+}
+
+# Points of the net's V1 cuts, from its wire's path codes.
+proc v1_cuts { net } {
+  set cuts {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } { return $cuts }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while { 1 } {
+    set code [$decoder next]
+    if { $code == 12 } { break }
+    if { $code in {4 5} } {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif { $code == 7 } {
+      if { [[[$decoder getTechVia] getBottomLayer] getName] == "M1" } { lappend cuts $point }
+    } elseif { $code == 6 } {
+      if { [[[$decoder getVia] getBottomLayer] getName] == "M1" } { lappend cuts $point }
+    }
+  }
+  return $cuts
+}
+
+set routed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { !$routed } {
+  puts "SKIP spares/stubs: $db_file has no signal wires, so kit pin stubs are judged on routed databases only"
+} else {
+  set pins 0
+  set bare {}
+  set cut_cache [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^spare_\d+_\w+$} [$inst getName]] } { continue }
+    foreach term [$inst getITerms] {
+      if { [$term getSigType] in {POWER GROUND} } { continue }
+      incr pins
+      set net [$term getNet]
+      set name [$inst getName]/[[$term getMTerm] getName]
+      if { $net == "NULL" } {
+        lappend bare $name
+        continue
+      }
+      if { ![dict exists $cut_cache [$net getName]] } {
+        dict set cut_cache [$net getName] [v1_cuts $net]
+      }
+      set found 0
+      foreach cut [dict get $cut_cache [$net getName]] {
+        lassign $cut x y
+        foreach bar [pin_bars $term] {
+          lassign $bar x_min y_min x_max y_max
+          if { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max } {
+            set found 1
+            break
+          }
+        }
+        if { $found } { break }
+      }
+      if { !$found } {
+        lappend bare $name
+      }
+    }
+  }
+  item stubs [expr {$pins > 0 && $bare == {}}] [expr {$pins == 0 \
+    ? "no kit pin found" \
+    : "[expr {$pins - [llength $bare]}] of $pins kit pins reach M2 through a V1 cut on the pin[expr {$bare == {} ? {} : ", without: [first_few $bare]"}]"}]
+}
+
 exit [expr {$failures > 0}]
