@@ -44,7 +44,9 @@
       "+test=refill",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=directed"
+      "+test=directed",
+      "+test=contended_set +l2_delay=1",
+      "+test=contended_set +l2_delay=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -475,15 +475,19 @@ victim is the lowest invalid way, else the way the pointer names, and the
 pointer becomes victim + 1 (mod 4) when the fill writes the bank. A fill
 request goes out with the bank number as its id and the line
 ``base + line index`` (a 35-bit add). The queue entry stays and retries after
-the fill has written the bank. If the fill register is busy the entry stays
-and retries later. Lookups that hit continue under a fill.
+the fill has written the bank. Until that retry has passed the compare stage,
+the bank owes the launcher its line and starts no other fill, demand or
+preload, so no later fill of the set can evict the line first. If the fill
+register is busy, or the bank still owes a retry, the entry stays and retries
+later. It sleeps only while the register is busy. Lookups that hit continue
+under a fill.
 
 A demand entry retires, and returns its credit, only on its hit or as a zero
 line, and so after any fill that it launched. A quadrant that has all its
 credits back therefore has no fill outstanding for its requests. Zero-marked
 lookups read no L1 state and are answered without waiting for a fill hold. A
 preload entry retires, and returns ``pre_credit``, when it hits or when its
-miss launches a fill. A preload that finds the fill register busy stays
+miss launches a fill, so a preload fill leaves no retry owed. A preload that finds the fill register busy stays
 queued, and an unbound or out-of-range preload is dropped at the queue input
 with its credit returned.
 
@@ -491,7 +495,7 @@ The fill response is always accepted, since the bank's fill register waits
 for it. It writes both data macros and the tag word, which was read at miss
 time and has the new tag inserted (no other fill can touch that set
 meanwhile). It also sets the valid bit, moves the pointer and releases the
-hold. A response for a bank with no fill outstanding is a protocol error and
+hold, and a demand fill leaves the bank owing its launcher's retry. A response for a bank with no fill outstanding is a protocol error and
 is dropped.
 
 In the base revision two hold rules apply:
@@ -502,6 +506,13 @@ In the base revision two hold rules apply:
 The per-bank comparator of a lookup's set against the fill register, used by
 the first rule, and the flag that marks the fill as a preload are kept as
 separate signals. Revision B rewires the second rule to use the comparator.
+
+The owed retry is not a hold. Hits and zero-marked lookups continue, and only
+the fill register's take waits. Without it, a set wanted by more lines than it
+has ways can livelock: each fill write is followed by a take for another line
+of the set, the launcher is then held by the new fill, and after four more
+fills its own line is the victim again. The debt is kept per bank, so misses
+to other sets of the bank also wait for the launcher's retry.
 
 The partition registers ``hold`` on entry and raises ``hold_ack`` (a
 register) when the registered ``hold`` is 1, every request queue and the
@@ -813,7 +824,9 @@ Findings
 Two further runs found nothing within the model's bounds. With the fill
 pass's own delivery removed, so that every waiter retries from the L0, no
 livelock appeared. The liveness check shows only that completion stays
-reachable, so the delivery stays as the guarantee of progress when a set
+reachable, so it does not rule out an unfair loop. The models leave out the
+owed retry of the L1 bank, and a set thrash in which later fills evict a
+launcher's line before its retry is such a loop. The delivery stays as the guarantee of progress when a set
 thrashes. With late passes ahead of fill passes in the free-slot priority no
 livelock appeared either, and fill passes stay first because they free miss
 entries.
@@ -1233,7 +1246,10 @@ The tag stages hold no more than the compare, the way select and the address
 route. The central compare stage also carries the hold terms, which
 revision B's change 1 extends by one gate. We close that path in the base with
 at least 50 ps of setup slack so that the change fits with a spare gate and
-its metal-only wires.
+its metal-only wires. The take also waits on a registered flag while a retry
+is owed, which adds one input to the take and none to the hold, the hit or the
+data enable. The flow holds every path from an L1 tag macro to this margin,
+and ``scripts/run_compare_margin.sh`` measures it on the signed-off layout.
 
 Port budgets
 ------------
@@ -1502,6 +1518,11 @@ the reference model.
        seeds 1 and 2.
    * - ``directed``
      - the case files listed in ``tests/cases/directed.list``, below.
+   * - ``contended_set``
+     - after BINDs of slots 0 and 1, two 32-lane loads in every quadrant
+       over ten lines that share one L1 set of bank 0, with the L2 answering
+       1 or 5 cycles after it accepts each request. Every load must finish
+       within 8,000 cycles, and four rounds are run.
 
 .. list-table::
    :header-rows: 1

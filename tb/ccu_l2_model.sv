@@ -21,6 +21,7 @@ module ccu_l2_model
   int ready_percent = 100;      // chance that fill_req_ready is high in a cycle
   int stall_percent = 0;        // chance per cycle that a long stall starts
   int stall_length = 24;
+  bit from_acceptance = 0;      // delay counted from the acceptance edge, so 1 is the fastest answer
 
   // STATE
   bit          pending [4];
@@ -131,7 +132,7 @@ module ccu_l2_model
                                 fill_req_id, fill_req_line, fill_req_id, pending_line[fill_req_id]));
         pending[fill_req_id] = 1;
         pending_line[fill_req_id] = fill_req_line;
-        due_cycle[fill_req_id] = cycle + longint'(random_range(delay_min, delay_max));
+        due_cycle[fill_req_id] = cycle + longint'(random_range(delay_min, delay_max)) - longint'(from_acceptance);
         request_order[fill_req_id] = request_number++;
         requests++;
         requests_since_clear++;
@@ -166,12 +167,14 @@ module ccu_l2_model
       end
 
       // RESPONSE CHOICE
-      // Any due id may answer first, so responses come back out of order.
+      // Any due id may answer first, so responses come back out of order. Counted from the
+      // acceptance edge, a request may be answered at that edge, to be taken at the next one.
       if (!presenting && !presenting_stray) begin
         int choices [$];
         choices.delete();
         for (int id = 0; id < 4; id++)
-          if (pending[id] && due_cycle[id] <= cycle && !(fill_req_valid && fill_req_ready && fill_req_id == 2'(id)))
+          if (pending[id] && due_cycle[id] <= cycle
+              && (from_acceptance || !(fill_req_valid && fill_req_ready && fill_req_id == 2'(id))))
             choices.push_back(id);
         if (choices.size() > 0) begin
           presented_id = choices[random_below(choices.size())];

@@ -1156,6 +1156,86 @@ module ccu_top_tb;
     read_status(32'hffff_ffff, 32'd0);
   endtask
 
+  // CONTENDED L1 SET
+  // Indices 0x020, 0x120, 0x220, 0x320 and 0x420 of slots 0 and 1 are ten lines in bank 0, set 0x10
+  // of the L1, which has four ways. The five of one slot also share the four ways of L0 set 0.
+  // Lane i reads word i mod 8 of line first + i, counted round the list.
+  function automatic request_t rotated_request(int warp, int slot, logic [10:0] indices [$], int first);
+    request_t request;
+    request.warp = 6'(warp);
+    request.slot = 4'(slot);
+    request.mask = 32'hffff_ffff;
+    request.expect_hit = 1'b0;
+    for (int i = 0; i < 32; i++)
+      request.offset[16*i +: 16] = {indices[(first + i) % indices.size()], 3'(i % 8), 2'd0};
+    return request;
+  endfunction
+
+  task automatic test_contended_set();
+    logic [10:0] indices [$];
+    int first_line [4] = '{0, 0, 4, 1};   // the quadrants of a slot start on neighbouring lines
+    longint unsigned accepted_start;
+    longint unsigned completed_start;
+    longint unsigned passes_start;
+    int unsigned requests_start;
+    int unsigned responses_start;
+    longint start;
+    int l2_delay;
+    int rounds;
+    int bound;
+    if (!$value$plusargs("l2_delay=%d", l2_delay))
+      l2_delay = 1;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 4;
+
+    // Each of a quadrant's ten line passes may need its own L1 round trip, and a round trip may wait
+    // while every other lookup queued for bank 0 is filled twice: at most 20 lookups (five lines in
+    // each quadrant) at about 16 cycles a fill with a 5-cycle L2, so 640 cycles a pass and 6,400 for
+    // ten in a row. Rounds that complete take under 750 cycles.
+    if (!$value$plusargs("bound=%d", bound))
+      bound = 8000;
+
+    l2_settings(l2_delay, l2_delay, 100);
+    u_l2.from_acceptance = 1;
+    for (int k = 0; k < 5; k++)
+      indices.push_back(11'(32 + 256 * k));
+
+    // Round 0 spreads the lanes in a fixed rotation, later rounds at random.
+    for (int round = 0; round < rounds; round++) begin
+      send_bind(0, random_base(), 2048);
+      wait_cfg();
+      send_bind(1, random_base(), 2048);
+      wait_cfg();
+
+      // two loads of one warp in every quadrant
+      accepted_start = accepted_loads;
+      completed_start = u_ref.completed;
+      passes_start = u_ref.line_passes;
+      requests_start = u_l2.requests;
+      responses_start = u_l2.responses;
+      start = cycle;
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < 2; k++)
+          request_queue[q].push_back((round == 0) ? rotated_request(1, q % 2, indices, first_line[q])
+                                                  : make_request(1, q % 2, indices, 32'hffff_ffff));
+
+      while ((accepted_loads - accepted_start < 8 || u_ref.completed - completed_start < 8) && cycle - start < bound)
+        @(negedge clk);
+      $display("contended_set round %0d: L2 answering %0d cycles after acceptance, %0d loads accepted, %0d finished after %0d cycles, %0d line passes, %0d fill requests, %0d answered",
+               round, l2_delay, accepted_loads - accepted_start, u_ref.completed - completed_start, cycle - start,
+               u_ref.line_passes - passes_start, u_l2.requests - requests_start, u_l2.responses - responses_start);
+
+      // Stop at a hang, since a drain would only wait out the scoreboard's own timeout.
+      if (u_ref.completed - completed_start < 8) begin
+        bench_error($sformatf("contended_set: %0d loads accepted, %0d finished after %0d cycles (round %0d, %0d fill requests, %0d answered)",
+                              accepted_loads - accepted_start, u_ref.completed - completed_start, cycle - start, round,
+                              u_l2.requests - requests_start, u_l2.responses - responses_start));
+        finish_run();
+      end
+      require(u_l2.requests - requests_start >= 10, "ten lines of one L1 set fetched");
+    end
+  endtask
+
   // DIRECTED CASES
   int cases_run = 0;
 
@@ -1358,6 +1438,7 @@ module ccu_top_tb;
       "reset":       test_reset();
       "refill":      test_refill();
       "random":      test_random();
+      "contended_set": test_contended_set();
       "directed":    test_directed();
       default:       bench_error($sformatf("unknown test %s", test_name));
     endcase

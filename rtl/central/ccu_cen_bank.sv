@@ -106,6 +106,10 @@ module ccu_cen_bank
 
   // fill register
   logic                        fill_preload;
+  logic                        fill_owed;        // launcher's lookup not back yet
+  logic [2:0]                  owed_source;
+  logic [2:0]                  owed_entry;
+  logic                        owed_return;
   logic [1:0]                  fill_way;
   logic [WAYS*TAG_BITS-1:0]    fill_tag_word;
   logic [SET_BITS-1:0]         fill_set;
@@ -276,7 +280,7 @@ module ccu_cen_bank
   // outcome
   assign lookup = compare_valid && !compare_zero;
   assign deliver = lookup && !hold && hit;
-  assign fill_take = lookup && !hold && !hit && !fill_busy && fill_allowed;
+  assign fill_take = lookup && !hold && !hit && !fill_busy && !fill_owed && fill_allowed;
   assign done = compare_zero || deliver || (fill_take && compare_preload);
   assign retry = lookup && !done;
 
@@ -335,6 +339,31 @@ module ccu_cen_bank
           fill_tag_word[w*TAG_BITS +: TAG_BITS] <= tag_word[w*TAG_BITS +: TAG_BITS];
         end
       end
+    end
+  end
+
+  // LAUNCHER DEBT
+  // After a demand fill is written the bank starts no fill until the launcher has
+  // looked up again, or later fills of the set can evict its line first and the
+  // set livelocks. A preload launcher retires at its take and owes nothing.
+  assign owed_return = compare_valid && compare_source == owed_source && compare_entry == owed_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_owed <= 1'b0;
+    end else if (compare_fill) begin
+      fill_owed <= !fill_preload;
+    end else if (owed_return) begin
+      fill_owed <= 1'b0;
+    end
+  end
+
+  // Captured in every cycle the register is free, so the last capture is the
+  // launcher and fill_take, which is late, drives no extra load.
+  always_ff @(posedge clk) begin
+    if (!fill_busy && !fill_owed) begin
+      owed_source <= compare_source;
+      owed_entry <= compare_entry;
     end
   end
 
