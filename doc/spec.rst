@@ -1434,9 +1434,13 @@ AOI22xp5, OAI22xp5, XOR2xp5, AO22x1 and TIELOx1, 1.006 µm² in all.
 
 Because ASAP7 cell pins are on M1 and
 revision B may not touch any layer below M2, every spare pin is brought up
-through V1 to an M2 stub in the base, and each input tie runs through M2 so
-that it can be cut there. A script of our own measures distance and area on
-every level's placed and final databases.
+through V1 to M2 in the base. The inputs get their cuts from the routing of
+their tie net, which runs through M2 so that it can be cut there. A gate
+output has no load, so just before detailed routing, and again before an ECO
+reroutes, it gets a net of its own with a V1 cut on the pin and a 36 nm M2
+stub on the nearest M2 track. A script of our own measures distance and area
+on every level's placed and final databases, and on a routed database it
+fails any kit pin without a V1 cut on its own M1 shape.
 
 Revision B
 ----------
@@ -1456,12 +1460,13 @@ or resized, and every layer below M2 stays as in the base.
    register's decode and read path exist in the base, so the change takes one
    spare flop and a few gates. This awaits approval of the register map.
 
-The frozen base keeps its RTL and scripts, so ``make`` rebuilds the base
-database. Each change is an ECO script on that database, with its RTL change
-as a patch in ``eco/`` that ``make`` applies to a copy. Revision B has its own
-sign-off configuration with the same limits and a ``[frozen]`` table. The
-hand-over holds the base database, the ECO scripts, the B database, the
-spare-cell map and a base-layer comparison that shows no difference.
+Revision B is not built yet. The plan is that the frozen base keeps its RTL
+and scripts, so ``make`` rebuilds the base database, and each change is an ECO
+script on that database, with its RTL change as a patch in ``eco/`` that
+``make`` applies to a copy. Revision B is to have its own sign-off
+configuration with the same limits and a ``[frozen]`` table. The hand-over is
+to hold the base database, the ECO scripts, the B database, the spare-cell map
+and a base-layer comparison that shows no difference.
 
 Verification
 ============
