@@ -34,7 +34,11 @@ proc make_spare_stubs {} {
       set net [$term getNet]
       if { $net == "NULL" } {
         set net [odb::dbNet_create $block $name]
+        # Kit cells are dont_touch, which bars any new connection.
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $term connect $net
+        $inst setDoNotTouch $held
       } elseif { [$net getName] != $name } {
         continue
       }
