@@ -482,6 +482,13 @@ register is busy, or the bank still owes a retry, the entry stays and retries
 later. It sleeps only while the register is busy. Lookups that hit continue
 under a fill.
 
+Misses that wait for the fill register are taken in batches. A miss that has
+to retry is marked into the forming batch of its bank. While the serving batch
+has members, only they may take the fill register, and when it empties the
+forming batch is served. A miss therefore waits at most two batches of fills,
+each of which ends with its launcher's retry. The order of fills within a batch
+is free.
+
 A demand entry retires, and returns its credit, only on its hit or as a zero
 line, and so after any fill that it launched. A quadrant that has all its
 credits back therefore has no fill outstanding for its requests. Zero-marked
@@ -1527,7 +1534,10 @@ the reference model.
      - after BINDs of slots 0 and 1, two 32-lane loads in every quadrant
        over ten lines that share one L1 set of bank 0, with the L2 answering
        1 or 5 cycles after it accepts each request. Every load must finish
-       within 8,000 cycles, and four rounds are run.
+       within 8,000 cycles, and four rounds are run. It then streams misses
+       to bank 0 from three quadrants while the fourth sends loads of eight
+       missing lines, each of which must finish before the stream has made
+       200 more fill requests.
 
 .. list-table::
    :header-rows: 1

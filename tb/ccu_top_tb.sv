@@ -473,6 +473,7 @@ module ccu_top_tb;
   int       multi_percent = 45;       // loads that touch more than one line
   int       sweep_next [4];
   int       sweep_lines = 512;
+  int       sweep_step = 1;         // 2 keeps a sweep in L1 bank 0
   int       sweep_slot = 6;
   longint unsigned pairs_generated = 0;
 
@@ -562,7 +563,7 @@ module ccu_top_tb;
     logic [10:0] indices [$];
     request_t request;
     for (int i = 0; i < 32; i++) begin
-      indices.push_back(11'(sweep_next[q] % sweep_lines));
+      indices.push_back(11'((sweep_next[q] * sweep_step) % sweep_lines));
       sweep_next[q]++;
     end
     // a new warp for every load, so per-warp order never serializes the sweep
@@ -1234,6 +1235,75 @@ module ccu_top_tb;
       end
       require(u_l2.requests - requests_start >= 10, "ten lines of one L1 set fetched");
     end
+
+    loads_behind_stream(4);
+  endtask
+
+  // LOADS BEHIND A MISS STREAM
+  // Quadrants 1 to 3 sweep the even lines of slot 2, twice what bank 0 holds, so misses stay queued
+  // for bank 0. Meanwhile quadrant 0 sends loads of eight missing lines of slot 3, whose lookups
+  // take every entry of its L1 queue. Each load must finish before the stream has sent a horizon of
+  // fill requests, since a lookup kept back until the stream ends would never finish under endless
+  // traffic.
+  task automatic loads_behind_stream(int loads);
+    logic [10:0] indices [$];
+    int unsigned stream_start;
+    int unsigned load_start;
+    int unsigned waited;
+    int unsigned longest;
+    int finished;
+    int line;
+    longint start;
+    int horizon;
+    if (!$value$plusargs("horizon=%d", horizon))
+      horizon = 200;
+
+    send_bind(2, random_base(), 2048);
+    send_bind(3, random_base(), 2048);
+    wait_cfg();
+    sweep_slot = 2;
+    sweep_lines = 2048;
+    sweep_step = 2;
+    for (int q = 1; q < 4; q++) begin
+      sweep_next[q] = 336 * q;
+      stream_mode[q] = MODE_SWEEP;
+    end
+    stream_start = u_l2.requests;
+    wait_cycles(400);
+
+    longest = 0;
+    finished = 0;
+    line = 64;
+    for (int load = 0; load < loads; load++) begin
+      indices.delete();
+      for (int k = 0; k < 8; k++) begin
+        indices.push_back(11'(line));
+        line += 130;
+      end
+      request_queue[0].push_back(make_request(load, 3, indices, 32'hffff_ffff));
+      load_start = u_l2.requests;
+      start = cycle;
+      while ((request_queue[0].size() > 0 || req_valid[0] || u_ref.loads[0].size() > 0)
+             && u_l2.requests - load_start < horizon && cycle - start < 40 * horizon)
+        @(negedge clk);
+      waited = u_l2.requests - load_start;
+      if (waited > longest)
+        longest = waited;
+      if (u_ref.loads[0].size() > 0 || request_queue[0].size() > 0) begin
+        bench_error($sformatf("contended_set: quadrant 0's load %0d of eight lines still waits after %0d cycles and %0d fill requests of the stream",
+                              load, cycle - start, waited));
+        break;
+      end
+      finished++;
+    end
+    $display("contended_set stream: %0d of %0d loads of quadrant 0 finished beside %0d fill requests, longest wait %0d fill requests",
+             finished, loads, u_l2.requests - stream_start, longest);
+    require(u_l2.requests - stream_start > 100, "a miss stream on bank 0");
+    require(longest >= 8, "loads of quadrant 0 waiting behind the stream");
+
+    stop_streams();
+    wait_loads();
+    sweep_step = 1;
   endtask
 
   // DIRECTED CASES
