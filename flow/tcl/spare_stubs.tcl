@@ -2,8 +2,11 @@
 # A kit gate's inputs reach M2 through their tie net's routing, but its
 # output has no load, so the router leaves it on M1. Every such output gets a
 # net of its own with a V1 cut and a short M2 stub, so that a metal-only
-# change to the gate needs no new cut below M2. The stubs are drawn just
-# before detailed routing, which routes around them.
+# change to the gate needs no new cut below M2. The stubs are drawn as
+# special wires, which the detailed router treats as fixed shapes. Drawn as
+# ordinary wires of a single-pin net, 21 M2 shorts were left in the central
+# partition after five router passes (R19). They are drawn just before
+# detailed routing and again before an ECO reroute.
 proc make_spare_stubs {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -16,10 +19,11 @@ proc make_spare_stubs {} {
   set track_grid [$block findTrackGrid $m2]
   set track_ys [$track_grid getGridY]
 
-  # The via's M1 part reaches 11 nm above and below its centre, and the stub
-  # runs 36 nm east of the cut, so the M2 shape meets the minimum area.
+  # The via's M1 part reaches 11 nm above and below its centre. The stub is
+  # 38 nm of M2 centred on the cut, just over the minimum area.
   set via_reach [expr {round(0.011 * $dbu)}]
-  set stub_length [expr {round(0.036 * $dbu)}]
+  set stub_half [expr {round(0.019 * $dbu)}]
+  set half_width [expr {round(0.009 * $dbu)}]
 
   set made 0
   set missed {}
@@ -45,6 +49,10 @@ proc make_spare_stubs {} {
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
+      foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
+      }
+      $net setSpecial
 
       # tallest M1 bar of the pin
       set cell_box [$inst getBBox]
@@ -88,14 +96,10 @@ proc make_spare_stubs {} {
         continue
       }
 
-      set wire [odb::dbWire_create $net]
-      set encoder [odb::dbWireEncoder]
-      $encoder begin $wire
-      $encoder newPath $m1 ROUTED
-      $encoder addPoint $x $y
-      $encoder addTechVia $via
-      $encoder addPoint [expr {$x + $stub_length}] $y
-      $encoder end
+      set special_wire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $special_wire $via $x $y NONE
+      odb::dbSBox_create $special_wire $m2 [expr {$x - $stub_half}] [expr {$y - $half_width}] \
+        [expr {$x + $stub_half}] [expr {$y + $half_width}] NONE
       incr made
     }
   }

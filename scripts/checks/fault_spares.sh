@@ -59,9 +59,15 @@ switch $::env(MODE) {
   }
   stubless {
     set net [[[$block findInst spare_${first}_nand2] findITerm Y] getNet]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
+    if { $net != "NULL" } {
+      foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
+        incr changed
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
     }
   }
 }

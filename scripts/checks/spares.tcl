@@ -187,9 +187,17 @@ proc pin_bars { term } {
   return $bars
 }
 
-# Points of the net's V1 cuts, from its wire's path codes.
+# Points of the net's V1 cuts, from its special wires (the output stubs) and
+# from its wire's path codes.
 proc v1_cuts { net } {
   set cuts {}
+  foreach special_wire [$net getSWires] {
+    foreach box [$special_wire getWires] {
+      if { [$box isVia] && [$box getTechVia] != "NULL" && [[[$box getTechVia] getBottomLayer] getName] == "M1" } {
+        lappend cuts [$box getViaXY]
+      }
+    }
+  }
   set wire [$net getWire]
   if { $wire == "NULL" } { return $cuts }
   set decoder [odb::dbWireDecoder]
