@@ -241,10 +241,18 @@ if { !$routed } {
         lappend bare $name
         continue
       }
+      # A pin that the cell itself brings up to M2 through its own V1 (the
+      # scan flop's D, SI and SE) needs no cut of the routing.
+      set found 0
+      foreach mpin [[$term getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M2" } { set found 1 }
+        }
+      }
+      if { $found } { continue }
       if { ![dict exists $cut_cache [$net getName]] } {
         dict set cut_cache [$net getName] [v1_cuts $net]
       }
-      set found 0
       foreach cut [dict get $cut_cache [$net getName]] {
         lassign $cut x y
         foreach bar [pin_bars $term] {
@@ -263,7 +271,7 @@ if { !$routed } {
   }
   item stubs [expr {$pins > 0 && $bare == {}}] [expr {$pins == 0 \
     ? "no kit pin found" \
-    : "[expr {$pins - [llength $bare]}] of $pins kit pins reach M2 through a V1 cut on the pin[expr {$bare == {} ? {} : ", without: [first_few $bare]"}]"}]
+    : "[expr {$pins - [llength $bare]}] of $pins kit pins reach M2 through a V1 cut on the pin or an M2 pin shape of the cell[expr {$bare == {} ? {} : ", without: [first_few $bare]"}]"}]
 }
 
 exit [expr {$failures > 0}]
