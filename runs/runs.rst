@@ -367,6 +367,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,373.2
      - 78.3%
+   * - R19
+     - 1549a0f
+     - ccu_quadrant
+     - rebuilt from an empty build folder with spare output stubs, GDS, whole sign-off run (FAIL on DRC alone: 35 M2.S.6 markers at the stubs)
+     - +13.4
+     - 0.0
+     - +15.0 at FF, +18.1 at SS
+     - n/a (ECO)
+     - 0 (router); 35 deck markers (M2.S.6)
+     - 7,542.2
+     - 54.1%
+   * - R19
+     - 1549a0f
+     - ccu_central
+     - rebuilt from an empty build folder with the owed retry, stubs and the compare margin, routed clean; stopped in the routed ECO's whole reroute at the end of the run's time, no sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a (ECO)
+     - 0 (router, before the ECO)
+     - n/a
+     - n/a
 
 Records:
 
@@ -443,3 +465,8 @@ Records:
   flat timing and scan flush pass), the reroute margins and closing slew
   round, and the top's global routing collapse on a probe build, with the
   layout pictures.
+- ``r19_livelock_stubs_margin.rst``: both partitions rebuilt with the L1
+  bank's owed retry, M2 stubs on the spare outputs, the compare margin in
+  the flow and ``scan_enable`` timed in shift mode; the stubs' first two
+  routing attempts (ODB-0369, then M2 shorts) and the special wires that
+  routed clean; the quadrant fails only the DRC deck, at the stubs.

@@ -17,24 +17,24 @@ ccu_central,setup_slack_ns,0.002096
 ccu_central,synth_cells,30321
 ccu_central,timed_endpoints,27782
 ccu_central,wire_length_um,490106
-ccu_quadrant,bench_cycles,5090
+ccu_quadrant,bench_cycles,5209
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679
 ccu_quadrant,bench_uniform_hit_latency_cycles,6
-ccu_quadrant,bench_workload_window_end_ns,5061
-ccu_quadrant,bench_workload_window_start_ns,3061
-ccu_quadrant,cell_area_um2,7544.92
+ccu_quadrant,bench_workload_window_end_ns,5180
+ccu_quadrant,bench_workload_window_start_ns,3180
+ccu_quadrant,cell_area_um2,7542.18
 ccu_quadrant,core_area_um2,19959.4
 ccu_quadrant,die_area_um2,20612.6
 ccu_quadrant,excepted_endpoints,0
-ccu_quadrant,exceptions,2
-ccu_quadrant,hold_slack_ns,0.016043
+ccu_quadrant,exceptions,1
+ccu_quadrant,hold_slack_ns,0.015015
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,39.1972
-ccu_quadrant,setup_slack_ns,0.004315
+ccu_quadrant,power_mw,39.1827
+ccu_quadrant,setup_slack_ns,0.013403
 ccu_quadrant,synth_cells,40821
-ccu_quadrant,timed_endpoints,32224
-ccu_quadrant,wire_length_um,475550
+ccu_quadrant,timed_endpoints,39497
+ccu_quadrant,wire_length_um,475296
 ccu_top,bench_cycles,5090
 ccu_top,bench_operand_bytes_per_cycle,512
 ccu_top,bench_refill_lines_per_cycle,0.679

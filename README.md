@@ -17,44 +17,49 @@ the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below); one change since the freeze,
-the fill request FIFO of the top (ae3b5a0), has the flat timing of R16 as its reason. In run R18
-`make signoff` rebuilt every level from an empty build folder to GDS and completed end to end for
-the first time, with the scripts of 30dc0eb: 13 of its 15 items pass. The quadrant ends
-**SIGNOFF PASS**. The central partition ends **SIGNOFF FAIL** on two small misses that its ECO's
-whole reroute left: port-register skew 55.1 ps at FF against 50 ps, and one pin at 0.3201 ns
-against 0.32 ns of slew. The top ends **SIGNOFF FAIL** on levels alone, which reads the central
-partition's run; every other check of the top passes. These three items stand in
-`signoff/pending`. Flat timing across the hierarchy, the scan flush and every own check pass.
-Figures come from run R18 (`runs/r18_rebuild_on_new_machine.rst`):
+The design is **not signed off**. The RTL is frozen (see below); two changes since the freeze
+have their reasons in the table there, the latest being the L1 bank's owed retry (5133422), which
+ends a livelock of a contended L1 set. Run R19 rebuilt both partitions from an empty build folder
+with that RTL, with M2 stubs on the spare outputs, with the flow holding the central partition's
+L1 compare path to 50 ps of setup slack, and with shift mode timing `scan_enable` (flow scripts
+of 1549a0f, spare check of 9a6c159). The quadrant passes every check of its whole sign-off run
+but DRC: the deck finds 35 corner-to-corner spacing markers (M2.S.6) at the new stubs, where R18,
+without stubs, ended **SIGNOFF PASS**. The central partition's R19 build did not reach its sign-off run in the time of this run, so its figures below are R18's (earlier RTL, no stubs, no compare margin), where it ended **SIGNOFF FAIL** on port-register skew (55.1 ps at FF) and one pin at 0.3201 ns of slew. The top was not rebuilt on the R19
+partitions: its last build and sign-off run (R18) used the R18 central partition, with the earlier
+L1 bank, and ended **SIGNOFF FAIL** on levels alone. The top's figures, flat timing and the scan
+flush below are therefore R18's and describe the earlier RTL, and `make signoff` has not been run
+end to end on the current scripts. The misses stand in `signoff/pending`. Figures come from runs
+R19 (`runs/r19_livelock_stubs_margin.rst`) and R18 (`runs/r18_rebuild_on_new_machine.rst`):
 
-- Every level: `make signoff SIGNOFF_RECORD=1` from an empty build folder, synthesis to routing
-  of the partitions with the scripts of a6147b3, everything after with those of 30dc0eb (the
-  quadrant's ECO database is the same file under both), the top from synthesis at 30dc0eb.
+- Partitions (R19): each stage with `make` from an empty build folder, the quadrant's whole
+  sign-off run with `--record`, and our own layout and floorplan checks on its final database.
+- Top (R18): `make signoff SIGNOFF_RECORD=1` from an empty build folder at 30dc0eb.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +4.3 ps; central +2.1 ps; top +37.8 ps (TT +134.1, FF +187.8; R17 +57.3) | R18 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +16.0 ps; central +6.1 ps at FF, +25.1 ps at SS (first R18 build: -1.1 ps at SS, miss); top +6.2 ps at FF, +5.3 ps at SS (R11: -4.8 ps at SS) | R18 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +13.4 ps (R19; R18 +4.3 ps); central +2.1 ps (R18); top +37.8 ps (R18; TT +134.1, FF +187.8) | R19, R18 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +15.0 ps at FF, +18.1 ps at SS (R19); central +6.1 ps at FF, +25.1 ps at SS (R18); top +6.2 ps at FF, +5.3 ps at SS (R18) | R19, R18 sign-off |
 | Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes | R18 |
-| Modes | func and shift | both timed at SS, TT and FF at every level | sign-off |
+| Modes | func and shift | both timed at SS, TT and FF at every level; since 71787ca shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (quadrant R19: shift setup +7,311.8 ps, hold +18.1 ps at SS, every one of the 7,203 scan flops reached), where R18 and earlier held it at 1 and left it untimed | R19, R18 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R18 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.74%, central 0.42%, top 0.55% after routing | R18 |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: quadrant 35 markers of M2.S.6 (corner-to-corner spacing, 20 nm) at the spare output stubs in the 47 of 231 windows the deck ran on (R19, miss; R18 none), central no judged marker in 65 of 325 windows (R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R19, R18 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.16% (R19), central 0.42% (R18), top 0.55% (R18) after routing | R19, R18 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1%, central 56.0%, top 78.3% of the core (cells and macros, fill aside) | R18 sign-off |
+| Utilization after routing | none set | quadrant 54.1% (R19), central 56.0% (R18), top 78.3% (R18) of the core (cells and macros, fill aside) | R19, R18 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array | R18 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96% (R19), central 1.02% (R18) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array (R18) | R19, R18 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.90%, 17.9 um; top 3.86%, 18.1 um (R14: 26.5 um, miss) | R18 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 34.0 ps (worst corner) and 48.1 ps; central 55.1 ps at FF (miss; R16 48.6 ps) and 51.5 ps; top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps | R18 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain | R18 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R19); central 0.90%, 17.9 um (R18); top 3.86%, 18.1 um (R18) | R19, R18 |
+| Spare pin stubs | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins (R19), the central partition not measured; the top's kits have no stubs yet (R18 predates them) | R19 |
+| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | not measured: the central partition's R19 layout has no sign-off run yet, and R18 signed it at +2.1 ps WNS without the margin (miss until measured) | R19 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.1 ps at FF and 48.2 ps (R19); central 55.1 ps at FF (miss) and 51.5 ps (R18); top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps (R18) | R19, R18 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain, on the R18 netlists | R18 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.9 mW, top 234.0 mW for the whole CCU | R18 sign-off |
-| Bench on RTL | every run passes | 13 of 13 items at every level's run | CI, sign-off |
+| Power (workload, TT) | none set | quadrant 39.2 mW (R19), central 67.9 mW (R18), top 234.0 mW for the whole CCU (R18) | R19, R18 sign-off |
+| Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
 
@@ -67,8 +72,19 @@ Closed:
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
   on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
-- The quadrant partition: SIGNOFF PASS, rebuilt from an empty build folder by `make signoff`
-  (R18, 27 passed; R13 before it), and its own layout and floorplan checks pass.
+- The quadrant partition through GDS with the R19 scripts: every check of its whole sign-off run
+  passes but DRC (26 passed, setup +13.4 ps at SS, hold +15.0 ps at FF), and its own layout,
+  floorplan and routed fault checks pass (R19). Without stubs it ended SIGNOFF PASS (R18).
+- The L1 livelock of a set wanted by more lines than it has ways (5133422): the bench's
+  `contended_set` run, which fails on the earlier RTL, passes at every level's run, and the
+  specification states the owed retry and the batch order.
+- Shift mode times `scan_enable` against its 2,000 ps budget at every level's constraints
+  (71787ca); on the R19 quadrant it reaches all 7,203 scan flops with shift setup +7,311.8 ps
+  and hold +18.1 ps at SS.
+- `make views` copies each level's SDC of both modes with the other views (71787ca).
+- The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
+  of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
+  round trip (9 cycles), and what `make signoff` builds now (d71cc89).
 - The central partition's hold after its whole reroute (R18: +25.1 ps at SS, +6.1 ps at FF; the
   first R18 build -1.1 ps at SS), by 12 ps of hold and 10% of slew kept in hand before the
   reroute, and the closing stage's slew round (30dc0eb). Its own layout and floorplan checks pass.
@@ -99,20 +115,33 @@ Closed:
 - Every level through clock tree, routing, extraction and GDS; the partitions' LEF and Liberty
   views at SS, TT and FF, each corner written in a session of its own from an SDC without
   set_driving_cell.
-- Own checks, each seen to fail on a bad input: SLVT share, spare kits, channels, the M7
-  reservation, the drop split, the floorplan and scan check, the four-state reset run, the
+- Own checks, each seen to fail on a bad input: SLVT share, spare kits (with the kit pins' V1
+  cuts and M2 stubs on a routed database), channels, the M7 reservation, the drop split, the L1
+  compare margin (on 30-times parasitics, not yet run on a central layout), the floorplan and scan check, the four-state reset run, the
   scan flush and the fill port's equivalence proof.
 
 Open:
 
-- The central partition (R18) misses two limits after its ECO's whole reroute: port-register skew
-  55.1 ps at FF (3 of 1,559 port registers, limit 50 ps; R16 48.6 ps) and one pin at 0.3201 ns of
-  slew (limit 0.32 ns). The closing stage's SLVT swap of the late registers' leaf broke setup
-  (-1.9 ps), and the slow pin's driver has no LVT twin. Both are rows in `signoff/pending`. Each
-  whole reroute moves these figures by a few ps, so the repair after it must not depend on one
-  more reroute.
-- The top's levels check fails while the central partition's run fails (R18). It is a row in
-  `signoff/pending`, and clears once the central partition passes.
+- The quadrant's DRC: the deck finds 35 corner-to-corner spacing markers (M2.S.6, 20 nm) of
+  M2, every one at a spare output stub (R19). The stubs are special wires, which the router
+  keeps clear of shorts and spacing but not of this rule. Drawn as wires of single-pin nets,
+  they were left shorted to M2 routes instead. The likely mend is an ordinary two-pin net from
+  each output to a spare input of its kit, which the router routes and checks like any other
+  net, and that needs another routing of every level. It is a row in `signoff/pending`.
+- The central partition's R19 build routed clean (0 violations) and its routed ECO took Vt swaps
+  to +18.9 ps of setup in the flow's view, with the compare margin, but six misses sent it to a
+  whole reroute, which had not finished when this run ended. Its sign-off run, the compare
+  margin check and its layout checks have not run on the R19 layout. Its last sign-off (R18, the
+  earlier RTL) missed port-register skew (55.1 ps at FF) and one pin at 0.3201 ns of slew, and
+  those rows stay in `signoff/pending`.
+- The L1 compare path's 50 ps of setup slack for revision B is held in the flow from 71787ca
+  (80 endpoints of the tag macros), but no routed layout has been measured yet, so it stands as
+  a miss in `signoff/pending`.
+- The top has not been rebuilt on the R19 partitions. Its last build and sign-off run (R18) used
+  the R18 central partition, with the earlier L1 bank and without stubs, and its levels check
+  failed on that partition's run; the row stays in `signoff/pending`. The top's kits have no
+  stubs yet, and flat timing and the scan flush were last run on the R18 netlists. Shift mode's
+  timing of `scan_enable` has not yet been run at the top.
 - The top's routing stage has no guard against a large hold repair. A probe build on the first
   R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
   on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
@@ -125,7 +154,26 @@ Open:
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
 - Under fill back-pressure a load can wait several thousand cycles for the fill register of its
-  bank; the interface sets no bound, and the central partition bounds the wait to two batches.
+  bank. The interface sets no bound in cycles. The central partition bounds the wait to two
+  batches of fills, and since 5133422 every demand fill ends with its launcher's retry before the
+  bank starts another, so every lookup finishes while the L2 answers. The bench's
+  `contended_set` run shows it on ten lines of one L1 set (before 5133422 no load of it
+  finished).
+- The launcher's debt is kept per bank, so while it stands misses to other sets of the bank
+  wait too. The Murphi models leave the debt out, and their liveness check could not show the
+  livelock it ends. The four-bank case of the livelock (`L1_BANKS` = 4 at the central
+  partition's own ports) was run in a throwaway probe only, since the bench builds the top
+  with two banks.
+- Revision B is not built: no ECO script, patch, revision B database, sign-off configuration,
+  spare-cell map or base-layer comparison exists yet. It is a row in `signoff/pending`.
+- Two mutants of the central partition survive its mutants check, which passes. One, the reset
+  value of the L1 victim pointers, cannot be seen at the ports: a set shows all four ways valid
+  only after four fills, each of which wrote its pointer. The other puts one queue entry's retry
+  into the batch being served instead of the forming one, which changes the order of fills in
+  a bank but no documented outcome, and the bench has no check of that order.
+- `make lint` fails on four Verilator warnings: `accept` in `rtl/top/ccu_top_fill_port.sv` is
+  used without a declaration (an implicit one-bit net, which is what is meant) and three
+  parameters of the package are unused.
 
 ### RTL freeze
 
@@ -139,6 +187,7 @@ Changes since the freeze:
 |---|---|---|
 | 35c97d8 | The top's fill request link takes a constant for `fill_req_id[1]` | Sign-off's constrained check on the top of R11: the two-bank central partition ties that output low, its timing view gives the pin no arc, and the link register behind it was untimed |
 | ae3b5a0 | The top's fill request FIFO forms its next state for `fill_req_ready` low and high and lets the pin select at the flops; the FIFO behaves as before (`bash scripts/fill_port_equiv.sh`, a Yosys equivalence proof against the FIFO of 34f151b: 451 of 451 points proven; with `--fault`, a wrong pop term, 148 unproven) | Flat timing of R16, func mode at SS: -22.8 ps on the paths from `fill_req_ready` through 13 cells into the fill-port entries |
+| 5133422 | After a demand fill is written, the L1 bank starts no other fill until the launcher's lookup has passed the compare stage again; the take gains one registered input | A livelock of an L1 set wanted by more lines than it has ways: ten lines of one set of bank 0 from four quadrants, with every fill answered, and no load finished (the bench's `contended_set` run, which fails on the earlier RTL) |
 
 ## Tools
 
@@ -162,7 +211,7 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 |---|---|
 | `make ci` | the checks of every landing |
 | `make signoff` | every level to GDS, then the sign-off command on each level and our own checks, with one summary |
-| `make views` | the hand-off views of every level under `build/views` (GDS, DEF, netlists, SPEF, database; LEF and Liberty at SS, TT and FF for the partitions) |
+| `make views` | the hand-off views of every level under `build/views` (GDS, DEF, netlists, SPEF, database, SDC of both modes; LEF and Liberty at SS, TT and FF for the partitions) |
 | `make bench` | sign-off's design and bench groups at every level |
 | `make model` | both Murphi models and the variants that must fail (about 9 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
@@ -173,7 +222,8 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 | `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
 | `bash scripts/fill_port_equiv.sh [--fault] [REVISION]` | equivalence of the top's fill port with an earlier revision of it (Yosys), and its fault |
 | `bash scripts/run_flat_timing.sh` | flat timing of the top across the partitions' netlists and SPEFs in sta, both modes, SS setup and FF hold |
-| `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits, channels, the M7 reservation and the drop split |
+| `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits (with the V1 cut and M2 stub of every kit pin on a routed database), channels, the M7 reservation and the drop split |
+| `bash scripts/run_compare_margin.sh [--fault]` | setup slack at SS of every path from the central partition's L1 tag macros, at least 50 ps, on its sign-off netlist and parasitics; `--fault` runs it on 30-times parasitics, which must fail |
 | `bash scripts/run_clock_report.sh LEVEL` | clock arrival, spread and skew at the registers, port registers and SRAMs of a level, or across the hierarchy with `flat` |
 
 Each flow stage runs in a fresh OpenROAD session and leaves a database; a stage runs again when
