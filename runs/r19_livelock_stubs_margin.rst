@@ -149,6 +149,8 @@ Stage times from the flow's logs::
    STAGE ccu_central cts 222.3 s
    STAGE ccu_central grt 431.9 s
    STAGE ccu_central route 4636.8 s
+   STAGE ccu_central eco 4788.7 s
+   STAGE ccu_central close 104.5 s
 
 The flow's compare margin found 80 endpoints reached from the four L1 tag
 macros and gave them 50 ps of extra setup uncertainty at every repair
@@ -159,22 +161,95 @@ stage. The flow's own figures, which include that margin, were::
    TIMING ccu_central grt ss setup WNS -0.1 ps, TNS -0.1 ps, hold WNS 33.5 ps
    TIMING ccu_central eco before ss setup WNS -59.7 ps, hold WNS 31.7 ps
    TIMING ccu_central eco swapped ss setup WNS 18.9 ps, hold WNS 31.7 ps
+   TIMING ccu_central eco swapped ff setup WNS 259.1 ps, hold WNS 13.5 ps
    ECO ccu_central: 6 misses left after the swaps, repaired with rerouting
+   TIMING ccu_central eco after ss setup WNS 10.6 ps, hold WNS 30.4 ps
+   TIMING ccu_central eco after ff setup WNS 258.8 ps, hold WNS -37.6 ps
 
-Detailed routing ended with no violation. The routed ECO's swaps met setup
-with the margin, but six misses were left, and the rerouting repair added
-two clock buffers for three sinks far from their leaf buffers and moved 23
-repair buffers (``wire14828`` and others) back within 18 um of a whole kit.
-That sent it to the whole reroute on the guides, which had reached its second pass (2,388
-violations) when the run's time ended. The partition has no sign-off run,
-compare-margin measurement or layout check on the R19 layout, and its
-figures in the README stay R18's.
+The rerouting repair added two clock buffers for three sinks more than
+15 um from their leaf buffers and moved 23 repair buffers (``wire14828``
+and others) back within 18 um of a whole kit. The whole reroute on the
+guides that follows it then ended with no violation, but took hold at FF
+from +13.5 to -37.6 ps, which the closing stage left as it was. The whole
+sign-off run::
+
+   FAIL  slack        32 of 36 items passed, 145 s
+   FAIL  drc          3 of 4 items passed, 471 s
+         fail rule/M2.S.6: 52 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (20.35, 42.52) in ccu_central, (19.27, 42.49) in ccu_central, (19.50, 42.26) in ccu_central and 49 more; stock blocks have none
+   SIGNOFF FAIL ccu_central (not signed off): 23 passed; failed: drc, slack, clocks, electrical
+
+   hold/func/FF: -0.045598 ns (at least 0), u_fill_response.fill_data[217]$_DFFE_PP_/QN to g_bank[0].u_bank.g_data[0].u_high.u_macro/wd_in[89]; 152 of 12800 endpoints miss, by 2.501 ns in all
+   hold/func/TT: -0.003044 ns (at least 0), same path; 2 of 12800 endpoints miss
+
+The clocks and electrical checks failed only on the two pending rows of
+R18, which no longer match a miss (port-register skew is 36.9 ps, and no
+pin is over the slew limit); the rows are removed. The hold misses are the
+fill response registers' paths into the L1 data macros' write data, whose
+macro pins need about 50 ps of hold. Why the reroute moved them by 50 ps
+was not studied. The DRC markers are the stubs' corner spacing, as in the
+quadrant.
+
+The compare margin, measured on the sign-off netlist and SS parasitics
+(``scripts/run_compare_margin.sh``)::
+
+   PATH +98.3 g_bank[1].u_bank.g_tag[1].u_tag.u_macro/rd_out[26] -> _49083_/ENA
+   PATH +120.8 g_bank[1].u_bank.g_tag[1].u_tag.u_macro/rd_out[26] -> g_bank[1].u_bank.result_mark$_DFFE_PP_/D
+   PATH +120.8 g_bank[0].u_bank.g_tag[1].u_tag.u_macro/rd_out[23] -> g_bank[0].u_bank.g_data[1].u_low.u_macro/ce_in
+   PASS compare_margin: worst setup slack at SS over 96 endpoints reached from 4 L1 tag macros is +98.3 ps (at least 50 ps), at _49083_/ENA
+
+and with every capacitance of those parasitics multiplied by 30 it fails
+(``-6408.3 ps``). Its first two runs ended in a segmentation fault of sta
+inside ``report_checks -from`` the tag macros' clock pins after the verdict
+lines had been computed, so the script now prints the five worst paths
+itself and writes no full report. The check counts 96 endpoints, and the
+flow's margin the 80 capture clock pins behind them, since several pins of
+a data macro share its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Central partition
+     - R18
+     - R19
+   * - Setup at SS / TT / FF (ps)
+     - +2.1 / +208.2 / +275.6
+     - +10.6 / +207.0 / +262.0
+   * - Hold at SS / TT / FF (ps)
+     - +25.1 / +20.0 / +6.1
+     - +24.6 / -3.0 / -45.6
+   * - Port-register skew, worst corner (ps)
+     - 55.1 (FF, miss)
+     - 36.9 (SS)
+   * - Slew
+     - one pin at 0.3201 ns (miss)
+     - none over
+   * - L1 compare path at SS (ps)
+     - not measured
+     - +98.3
+   * - Kit pins reaching M2 through V1
+     - not measured
+     - 1,600 of 1,600
+   * - DRC deck (65 of 325 windows)
+     - clean
+     - 52 M2.S.6 markers at stubs
+   * - SLVT share, spares
+     - 0.42%, 0.90%, 17.9 um
+     - 0.54%, 0.97%, 18.4 um
+   * - IR drop, utilization, power (TT)
+     - 1.02%, 56.0%, 67.9 mW
+     - 1.02%, 56.2%, 67.9 mW
+
+Our own layout checks (SLVT share, spares with the stubs, drop split) and
+the floorplan check pass on the central partition's final database.
+
+.. image:: images/ccu_central_r19.png
 
 Not run
 =======
 
-- The central partition's sign-off and own checks, and the compare margin
-  (``scripts/run_compare_margin.sh`` has not run on any layout yet).
 - The top: not rebuilt on the R19 partitions, so no top sign-off, flat
-  timing or scan flush on the current RTL.
-- The DRC deck ran on 47 of the quadrant's 231 windows, as it draws them.
+  timing or scan flush on the current RTL, and the top's kits have no
+  stubs yet.
+- ``make signoff`` end to end on the current scripts.
+- The DRC deck ran on 47 of the quadrant's 231 windows and 65 of the
+  central partition's 325, as it draws them.

@@ -381,14 +381,14 @@ without macros; utilization is cells and macros over the core, fill aside.
    * - R19
      - 1549a0f
      - ccu_central
-     - rebuilt from an empty build folder with the owed retry, stubs and the compare margin, routed clean; stopped in the routed ECO's whole reroute at the end of the run's time, no sign-off run
-     - n/a
-     - n/a
-     - n/a
+     - rebuilt from an empty build folder with the owed retry, stubs and the compare margin, routed ECO with a whole reroute, GDS, whole sign-off run (FAIL on DRC, 52 M2.S.6 markers at the stubs, and hold at FF after the reroute); compare path +98.3 ps
+     - +10.6
+     - 0.0
+     - -45.6 at FF (miss), -3.0 at TT, +24.6 at SS
      - n/a (ECO)
-     - 0 (router, before the ECO)
-     - n/a
-     - n/a
+     - 0 (router); 52 deck markers (M2.S.6)
+     - 5,167.4
+     - 56.2%
 
 Records:
 
@@ -469,4 +469,6 @@ Records:
   bank's owed retry, M2 stubs on the spare outputs, the compare margin in
   the flow and ``scan_enable`` timed in shift mode; the stubs' first two
   routing attempts (ODB-0369, then M2 shorts) and the special wires that
-  routed clean; the quadrant fails only the DRC deck, at the stubs.
+  routed clean; the quadrant fails only the DRC deck, at the stubs, and the
+  central partition the deck and hold at FF after its whole reroute, with
+  the compare path at +98.3 ps.

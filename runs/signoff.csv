@@ -1,22 +1,22 @@
 name,figure,value
-ccu_central,bench_cycles,5090
+ccu_central,bench_cycles,5209
 ccu_central,bench_operand_bytes_per_cycle,512
 ccu_central,bench_refill_lines_per_cycle,0.679
 ccu_central,bench_uniform_hit_latency_cycles,6
-ccu_central,bench_workload_window_end_ns,5061
-ccu_central,bench_workload_window_start_ns,3061
-ccu_central,cell_area_um2,5118.85
+ccu_central,bench_workload_window_end_ns,5180
+ccu_central,bench_workload_window_start_ns,3180
+ccu_central,cell_area_um2,5167.41
 ccu_central,core_area_um2,30051.1
 ccu_central,die_area_um2,30851.3
 ccu_central,excepted_endpoints,0
-ccu_central,exceptions,2
-ccu_central,hold_slack_ns,0.006068
+ccu_central,exceptions,1
+ccu_central,hold_slack_ns,-0.045598
 ccu_central,period_ns,1
-ccu_central,power_mw,67.948
-ccu_central,setup_slack_ns,0.002096
-ccu_central,synth_cells,30321
-ccu_central,timed_endpoints,27782
-ccu_central,wire_length_um,490106
+ccu_central,power_mw,67.9215
+ccu_central,setup_slack_ns,0.010572
+ccu_central,synth_cells,30290
+ccu_central,timed_endpoints,33691
+ccu_central,wire_length_um,490669
 ccu_quadrant,bench_cycles,5209
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679

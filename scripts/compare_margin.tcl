@@ -22,8 +22,6 @@ foreach end [lrange $ends 0 4] {
   puts [format "PATH %+.1f %s -> %s" [get_property $end slack] \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
-report_checks -from $tag_clocks -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
-  -digits 1 > $work/compare_path.rpt
 
 set worst [get_property [lindex $ends 0] slack]
 set text [format "worst setup slack at %s over %d endpoints reached from %d L1 tag macros is %+.1f ps (at least %.0f ps), at %s" \

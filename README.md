@@ -24,41 +24,42 @@ with that RTL, with M2 stubs on the spare outputs, with the flow holding the cen
 L1 compare path to 50 ps of setup slack, and with shift mode timing `scan_enable` (flow scripts
 of 1549a0f, spare check of 9a6c159). The quadrant passes every check of its whole sign-off run
 but DRC: the deck finds 35 corner-to-corner spacing markers (M2.S.6) at the new stubs, where R18,
-without stubs, ended **SIGNOFF PASS**. The central partition's R19 build did not reach its sign-off run in the time of this run, so its figures below are R18's (earlier RTL, no stubs, no compare margin), where it ended **SIGNOFF FAIL** on port-register skew (55.1 ps at FF) and one pin at 0.3201 ns of slew. The top was not rebuilt on the R19
+without stubs, ended **SIGNOFF PASS**. The central partition fails DRC in the same way (52 markers at its stubs) and hold: the routed ECO's whole reroute left 152 fill-data paths into the L1 data macros short of hold at FF, worst -45.6 ps (and -3.0 ps at TT), where R18 met +6.1 ps. Its port-register skew (36.9 ps) and slew, which R18 missed, now pass, and the L1 compare path keeps +98.3 ps of setup slack at SS, against the 50 ps that revision B needs. The top was not rebuilt on the R19
 partitions: its last build and sign-off run (R18) used the R18 central partition, with the earlier
 L1 bank, and ended **SIGNOFF FAIL** on levels alone. The top's figures, flat timing and the scan
 flush below are therefore R18's and describe the earlier RTL, and `make signoff` has not been run
 end to end on the current scripts. The misses stand in `signoff/pending`. Figures come from runs
 R19 (`runs/r19_livelock_stubs_margin.rst`) and R18 (`runs/r18_rebuild_on_new_machine.rst`):
 
-- Partitions (R19): each stage with `make` from an empty build folder, the quadrant's whole
-  sign-off run with `--record`, and our own layout and floorplan checks on its final database.
+- Partitions (R19): each stage with `make` from an empty build folder, each partition's whole
+  sign-off run with `--record`, and our own layout, floorplan and compare-margin checks on their
+  final databases.
 - Top (R18): `make signoff SIGNOFF_RECORD=1` from an empty build folder at 30dc0eb.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +13.4 ps (R19; R18 +4.3 ps); central +2.1 ps (R18); top +37.8 ps (R18; TT +134.1, FF +187.8) | R19, R18 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +15.0 ps at FF, +18.1 ps at SS (R19); central +6.1 ps at FF, +25.1 ps at SS (R18); top +6.2 ps at FF, +5.3 ps at SS (R18) | R19, R18 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +13.4 ps (R19; R18 +4.3 ps); central +10.6 ps (R19; R18 +2.1 ps); top +37.8 ps (R18; TT +134.1, FF +187.8) | R19, R18 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +15.0 ps at FF, +18.1 ps at SS (R19); central -45.6 ps at FF and -3.0 ps at TT on 152 fill-data paths into the L1 data macros (R19, miss; R18 +6.1 ps), +24.6 ps at SS; top +6.2 ps at FF, +5.3 ps at SS (R18) | R19, R18 sign-off |
 | Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes | R18 |
 | Modes | func and shift | both timed at SS, TT and FF at every level; since 71787ca shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (quadrant R19: shift setup +7,311.8 ps, hold +18.1 ps at SS, every one of the 7,203 scan flops reached), where R18 and earlier held it at 1 and left it untimed | R19, R18 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: quadrant 35 markers of M2.S.6 (corner-to-corner spacing, 20 nm) at the spare output stubs in the 47 of 231 windows the deck ran on (R19, miss; R18 none), central no judged marker in 65 of 325 windows (R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R19, R18 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.16% (R19), central 0.42% (R18), top 0.55% (R18) after routing | R19, R18 |
+| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: quadrant 35 markers of M2.S.6 (corner-to-corner spacing, 20 nm) at the spare output stubs in the 47 of 231 windows the deck ran on (R19, miss; R18 none), central 52 markers of M2.S.6 at the stubs in 65 of 325 windows (R19, miss; R18 none); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R19, R18 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.16% (R19), central 0.54% (R19), top 0.55% (R18) after routing | R19, R18 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1% (R19), central 56.0% (R18), top 78.3% (R18) of the core (cells and macros, fill aside) | R19, R18 sign-off |
+| Utilization after routing | none set | quadrant 54.1% (R19), central 56.2% (R19), top 78.3% (R18) of the core (cells and macros, fill aside) | R19, R18 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96% (R19), central 1.02% (R18) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array (R18) | R19, R18 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96% (R19), central 1.02% (R19) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array (R18) | R19, R18 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R19); central 0.90%, 17.9 um (R18); top 3.86%, 18.1 um (R18) | R19, R18 |
-| Spare pin stubs | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins (R19), the central partition not measured; the top's kits have no stubs yet (R18 predates them) | R19 |
-| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | not measured: the central partition's R19 layout has no sign-off run yet, and R18 signed it at +2.1 ps WNS without the margin (miss until measured) | R19 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.1 ps at FF and 48.2 ps (R19); central 55.1 ps at FF (miss) and 51.5 ps (R18); top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps (R18) | R19, R18 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R19); central 0.97%, 18.4 um (R19); top 3.86%, 18.1 um (R18) | R19, R18 |
+| Spare pin stubs | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins (R19), central 1,600 of 1,600 (R19); the top's kits have no stubs yet (R18 predates them) | R19 |
+| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +98.3 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R19, `scripts/run_compare_margin.sh`) | R19 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.1 ps at FF and 48.2 ps (R19); central 36.9 ps at SS and 48.2 ps (R19; R18 55.1 ps at FF, miss); top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps (R18) | R19, R18 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain, on the R18 netlists | R18 |
 | Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW (R19), central 67.9 mW (R18), top 234.0 mW for the whole CCU (R18) | R19, R18 sign-off |
+| Power (workload, TT) | none set | quadrant 39.2 mW (R19), central 67.9 mW (R19), top 234.0 mW for the whole CCU (R18) | R19, R18 sign-off |
 | Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -75,6 +76,13 @@ Closed:
 - The quadrant partition through GDS with the R19 scripts: every check of its whole sign-off run
   passes but DRC (26 passed, setup +13.4 ps at SS, hold +15.0 ps at FF), and its own layout,
   floorplan and routed fault checks pass (R19). Without stubs it ended SIGNOFF PASS (R18).
+- The central partition through GDS with the R19 scripts: its whole sign-off run passes all but
+  DRC and hold (23 passed, setup +10.6 ps at SS), port-register skew (36.9 ps) and slew, which
+  R18 missed, now pass, and its own layout and floorplan checks pass (R19).
+- The L1 compare path keeps +98.3 ps of setup slack at SS for revision B's change 1, measured by
+  `scripts/run_compare_margin.sh` on the R19 sign-off netlist and parasitics (96 endpoints of
+  the four tag macros); the flow holds those endpoints to 50 ps (71787ca), and the check fails
+  on 30-times parasitics (-6,408.3 ps).
 - The L1 livelock of a set wanted by more lines than it has ways (5133422): the bench's
   `contended_set` run, which fails on the earlier RTL, passes at every level's run, and the
   specification states the owed retry and the batch order.
@@ -117,7 +125,7 @@ Closed:
   set_driving_cell.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits (with the kit pins' V1
   cuts and M2 stubs on a routed database), channels, the M7 reservation, the drop split, the L1
-  compare margin (on 30-times parasitics, not yet run on a central layout), the floorplan and scan check, the four-state reset run, the
+  compare margin (on 30-times parasitics), the floorplan and scan check, the four-state reset run, the
   scan flush and the fill port's equivalence proof.
 
 Open:
@@ -128,15 +136,12 @@ Open:
   they were left shorted to M2 routes instead. The likely mend is an ordinary two-pin net from
   each output to a spare input of its kit, which the router routes and checks like any other
   net, and that needs another routing of every level. It is a row in `signoff/pending`.
-- The central partition's R19 build routed clean (0 violations) and its routed ECO took Vt swaps
-  to +18.9 ps of setup in the flow's view, with the compare margin, but six misses sent it to a
-  whole reroute, which had not finished when this run ended. Its sign-off run, the compare
-  margin check and its layout checks have not run on the R19 layout. Its last sign-off (R18, the
-  earlier RTL) missed port-register skew (55.1 ps at FF) and one pin at 0.3201 ns of slew, and
-  those rows stay in `signoff/pending`.
-- The L1 compare path's 50 ps of setup slack for revision B is held in the flow from 71787ca
-  (80 endpoints of the tag macros), but no routed layout has been measured yet, so it stands as
-  a miss in `signoff/pending`.
+- The central partition's hold after its routed ECO (R19): the rerouting repair added two clock
+  buffers for three sinks far from their leaf buffers and moved 23 repair buffers back within a
+  kit's reach, and the whole reroute that followed took hold at FF from +13.5 ps to -37.6 ps in
+  the flow's figures. Sign-off reads -45.6 ps at FF and -3.0 ps at TT on 152 paths from the fill
+  response registers to the L1 data macros' write data. The cause within the reroute was not
+  studied. They are rows in `signoff/pending`.
 - The top has not been rebuilt on the R19 partitions. Its last build and sign-off run (R18) used
   the R18 central partition, with the earlier L1 bank and without stubs, and its levels check
   failed on that partition's run; the row stays in `signoff/pending`. The top's kits have no
