@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 R19: livelock mend, spare output stubs, compare margin, scan enable
-==================================================================
+===================================================================
 
 This run lays out the changes of commits 71787ca to 0eb0ccb, all three
 levels again from an empty build folder (the machine's build cache was
