@@ -88,18 +88,11 @@ Closed:
   specification states the owed retry and the batch order.
 - Shift mode times `scan_enable` against its 2,000 ps budget at every level's constraints
   (71787ca); on the R19 quadrant it reaches all 7,203 scan flops with shift setup +7,311.8 ps
-  and hold +18.1 ps at SS.
+  and hold +18.1 ps at SS, and the central partition's shift setup is +7,100.7 ps.
 - `make views` copies each level's SDC of both modes with the other views (71787ca).
 - The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
   of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
   round trip (9 cycles), and what `make signoff` builds now (d71cc89).
-- The central partition's hold after its whole reroute (R18: +25.1 ps at SS, +6.1 ps at FF; the
-  first R18 build -1.1 ps at SS), by 12 ps of hold and 10% of slew kept in hand before the
-  reroute, and the closing stage's slew round (30dc0eb). Its own layout and floorplan checks pass.
-- The central partition's hold and slew (R15: hold +27.7 ps at SS and +6.6 ps at FF, no slew miss;
-  R13 -0.37 ps and 0.3295 ns), by the routed ECO's hold buffer and slew buffers and a whole
-  reroute on the guides, which the router closed in nine passes where rerouting the changed nets
-  alone stopped with DRT-1231. Its own layout checks pass.
 - The top rebuilt on the R18 partitions: every check of its whole run passes but levels (see
   the open list), setup +37.8 ps at SS, hold +5.3 ps at SS and +6.2 ps at FF, port-register skew
   26.0 ps. Its own layout and floorplan checks pass, and the scan flush passes on all 44 chains
