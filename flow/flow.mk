@@ -131,15 +131,15 @@ $(eval $(call STAMP,$(1),cts,$(FLOW_OUT)/$(1)/place.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.inputs
 	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),cts)
 
-$(eval $(call STAMP,$(1),grt,$(FLOW_OUT)/$(1)/cts.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/compare_margin.tcl flow/tcl/global_route.tcl))
+$(eval $(call STAMP,$(1),grt,$(FLOW_OUT)/$(1)/cts.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/compare_margin.tcl flow/tcl/spare_chain.tcl flow/tcl/global_route.tcl))
 $(FLOW_OUT)/$(1)/grt.odb: $(FLOW_OUT)/$(1)/grt.inputs
 	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),global_route)
 
-$(eval $(call STAMP,$(1),route,$(FLOW_OUT)/$(1)/grt.odb $(STAGE_COMMON) flow/tcl/detail_route.tcl flow/tcl/spare_stubs.tcl))
+$(eval $(call STAMP,$(1),route,$(FLOW_OUT)/$(1)/grt.odb $(STAGE_COMMON) flow/tcl/detail_route.tcl))
 $(FLOW_OUT)/$(1)/route.odb: $(FLOW_OUT)/$(1)/route.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) $$(call OPENROAD_STAGE,$(1),detail_route,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/spare_stubs.tcl flow/tcl/compare_margin.tcl flow/tcl/eco.tcl,\
+$(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl/repair.tcl flow/tcl/port_registers.tcl flow/tcl/compare_margin.tcl flow/tcl/eco.tcl,\
   settings DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1))))
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))

@@ -66,10 +66,6 @@ if { $level == "ccu_top" } {
   puts "ROUTE $level: $lifted_guides guides added up to M7 on $lifted_nets nets that cross a partition"
 }
 
-# SPARE OUTPUT STUBS
-source flow/tcl/spare_stubs.tcl
-make_spare_stubs
-
 # DETAILED ROUTING
 # DROUTE_END_ITER bounds the search (64, the router's own default, unless
 # set): a bounded run still reaches GDS, with its violations counted below.

@@ -1,7 +1,6 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
 source flow/tcl/port_registers.tcl
-source flow/tcl/spare_stubs.tcl
 source flow/tcl/compare_margin.tcl
 set ::clock_tree_built 1
 
@@ -564,16 +563,21 @@ puts "ECO $level: $port_buffers port buffers"
 
 # Slow clock leaves: the sinks more than 15 um from the leaf buffer move to
 # a BUFx8 beside them, fed from the leaf buffer's own input, so that they
-# keep the same number of stages.
+# keep the same number of stages. Distances and the new buffer's place are
+# taken at the pins. Taken at the cells' origins, an L1 data macro whose
+# clock pin lay 6 um from its leaf buffer, 84 um above the macro's origin,
+# was split off to a buffer at that origin; the new wire made the macro's
+# clock 136 ps later at FF and broke hold on 152 fill-data paths into it
+# (R19: -45.6 ps).
 set clock_splits 0
 unset_case_analysis [get_ports scan_enable]
 foreach net [slow_clock_nets] {
   set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   set far {}
   foreach term [$net getITerms] {
     if { [$term getIoType] != "INPUT" } { continue }
-    lassign [[$term getInst] getLocation] x y
+    lassign [$term getAvgXY] found x y
     if { abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu } { lappend far [list $term $x $y] }
   }
   if { $far == {} } {
@@ -915,8 +919,6 @@ puts "ECO $level: $gap_fillers fillers in the gaps of [dict size $affected_rows]
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-# A whole reroute takes the stubs out with every other wire.
-make_spare_stubs
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out/eco_drc.rpt \
   -or_seed 1 -verbose 1 -droute_end_iter $end_iter

@@ -1,10 +1,12 @@
 source flow/tcl/setup.tcl
 source flow/tcl/repair.tcl
 source flow/tcl/compare_margin.tcl
+source flow/tcl/spare_chain.tcl
 set ::clock_tree_built 1
 load_design $out/cts.odb
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+chain_spare_outputs
 # Congestion reports of an earlier run would be counted below.
 foreach report {grt_congestion grt_congestion_repair grt_congestion_timing} {
   file delete -force $out/$report.rpt

@@ -10,8 +10,8 @@ mkdir -p "$work"
 #   edge lie beyond 20 um of a kit.
 # heavy: seven copies of every kit are stacked on it, well over 4% of area.
 # broken: one kit loses its NAND2.
-# stubless: one kit's NAND2 output loses its V1 cut and M2 stub (routed
-#   databases only).
+# stubless: the wires of one kit's NAND2 output net are taken out, so its
+#   pins lose their V1 cuts (routed databases only).
 cat > "$work/build.tcl" <<'TCL'
 read_db $::env(SOURCE)
 set block [ord::get_db_block]

@@ -160,8 +160,9 @@ if { [dict size $whole] == 0 } {
 # PIN STUBS
 # Every signal pin of a kit must reach M2 through a V1 cut that stands on
 # the pin's own M1 shape, so that a metal-only change needs no new cut.
-# Stubs are made at routing, so a database without signal wires is not
-# judged here.
+# The flow chains each kit output to the next member's input before global
+# routing, and the router makes the cuts, so a database without signal
+# wires is not judged here.
 proc pin_bars { term } {
   set inst [$term getInst]
   set cell_box [$inst getBBox]
@@ -187,8 +188,8 @@ proc pin_bars { term } {
   return $bars
 }
 
-# Points of the net's V1 cuts, from its special wires (the output stubs) and
-# from its wire's path codes.
+# Points of the net's V1 cuts, from its special wires and from its wire's
+# path codes.
 proc v1_cuts { net } {
   set cuts {}
   foreach special_wire [$net getSWires] {
