@@ -1,8 +1,7 @@
 # KIT CONTENTS
 # Each function in its smallest cell, to keep the top's kits under 4% of its
-# cell area. The scan flop is put on a chain below. Before global
-# routing each gate's output is chained to the next member's input
-# (spare_chain.tcl), so that every kit pin is routed up to M2.
+# cell area. The scan flop is put on a chain below, and the M2 stubs on
+# every kit pin are made at routing.
 set kit_gates {
   nand2 NAND2xp5_ASAP7_75t_L
   nor2 NOR2xp33_ASAP7_75t_L
