@@ -93,8 +93,9 @@ the reference model. Model runs are the ``make model`` runs.
        ASAP7 cell pins are on M1 and V1 lies below M2. The spare kit also
        named a MUX2, which ASAP7 lacks.
      - high
-     - Every spare pin is brought up to an M2 stub through V1 in the base,
-       and input ties run through M2. AO22 replaces MUX2.
+     - Every spare pin is brought up through V1 to M2 in the base: input
+       ties run through M2, and each gate output is routed to an input of
+       the next kit member. AO22 replaces MUX2.
      - Base-layer comparison of the revision B database against the base
        (the sign-off frozen check on base layers and placement).
    * - R6

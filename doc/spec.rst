@@ -1442,12 +1442,17 @@ AOI22xp5, OAI22xp5, XOR2xp5, AO22x1 and TIELOx1, 1.006 µm² in all.
 Because ASAP7 cell pins are on M1 and
 revision B may not touch any layer below M2, every spare pin is brought up
 through V1 to M2 in the base. The inputs get their cuts from the routing of
-their tie net, which runs through M2 so that it can be cut there. A gate
-output has no load, so just before detailed routing, and again before an ECO
-reroutes, it gets a net of its own with a V1 cut on the pin and a 36 nm M2
-stub on the nearest M2 track. A script of our own measures distance and area
-on every level's placed and final databases, and on a routed database it
-fails any kit pin without a V1 cut on its own M1 shape.
+their tie net, which runs through M2 so that it can be cut there. Before
+global routing, each gate's output is joined to one tied input of the next
+member of its kit, in the order NAND2, NOR2, INV, AOI22, OAI22, XOR2, AO22,
+and the AO22 drives the kit flop's D. These are ordinary routed nets, so
+the router brings both ends up through V1 to M2 under the same rules as any
+other net. Every value on them is a constant, since the NAND2's inputs are
+tied low, so the kit stays inert; a revision B change cuts the chain's M2
+wherever it takes a gate. The scan flop's D, SI and SE reach M2 within the
+cell. A script of our own measures distance and area on every level's
+placed and final databases, and on a routed database it fails any kit pin
+without a V1 cut on its own M1 shape.
 
 Revision B
 ----------

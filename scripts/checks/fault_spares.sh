@@ -24,13 +24,20 @@ foreach inst [$block getInsts] {
 }
 set first [lindex [lsort -integer [dict keys $kits]] 0]
 set changed 0
+# Kit cells and their chain nets are dont_touch, which bars removal.
+proc remove_member { inst } {
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    if { [$term getNet] != "NULL" } { [$term getNet] setDoNotTouch 0 }
+  }
+  odb::dbInst_destroy $inst
+}
 switch $::env(MODE) {
   sparse {
     dict for {kit members} $kits {
       if { [lindex [[lindex $members 0] getLocation] 0] < $middle } {
         foreach member $members {
-          $member setDoNotTouch 0
-          odb::dbInst_destroy $member
+          remove_member $member
           incr changed
         }
       }
@@ -52,9 +59,7 @@ switch $::env(MODE) {
     }
   }
   broken {
-    set victim [$block findInst spare_${first}_nand2]
-    $victim setDoNotTouch 0
-    odb::dbInst_destroy $victim
+    remove_member [$block findInst spare_${first}_nand2]
     incr changed
   }
   stubless {
