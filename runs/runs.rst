@@ -389,6 +389,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router); 52 deck markers (M2.S.6)
      - 5,167.4
      - 56.2%
+   * - R20
+     - 1dffa84
+     - ccu_quadrant
+     - from global routing on the R19 tree with each spare output routed to the next kit member, GDS, whole sign-off run (PASS)
+     - +2.7
+     - 0.0
+     - +13.5 at FF (shift; func +16.8), +26.7 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 7,545.5
+     - 54.1%
+   * - R20
+     - 1dffa84
+     - ccu_central
+     - from global routing on the R19 tree with the spare output chain and the ECO's clock split at the pins, routed ECO with a whole reroute, GDS, whole sign-off run (PASS); compare path +98.4 ps
+     - +15.1
+     - 0.0
+     - +3.0 at FF (shift; func +12.4), +21.2 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 5,180.3
+     - 56.2%
 
 Records:
 
@@ -472,3 +494,7 @@ Records:
   routed clean; the quadrant fails only the DRC deck, at the stubs, and the
   central partition the deck and hold at FF after its whole reroute, with
   the compare path at +98.3 ps.
+- ``r20_spare_chain.rst``: every spare gate output routed to an input of
+  the next kit member in place of the special-wire stubs, and the routed
+  ECO's clock split measured at the pins; both partitions rebuilt from
+  global routing end SIGNOFF PASS, with the layout pictures.

@@ -17,49 +17,50 @@ the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below); two changes since the freeze
-have their reasons in the table there, the latest being the L1 bank's owed retry (5133422), which
-ends a livelock of a contended L1 set. Run R19 rebuilt both partitions from an empty build folder
-with that RTL, with M2 stubs on the spare outputs, with the flow holding the central partition's
-L1 compare path to 50 ps of setup slack, and with shift mode timing `scan_enable` (flow scripts
-of 1549a0f, spare check of 9a6c159). The quadrant passes every check of its whole sign-off run
-but DRC: the deck finds 35 corner-to-corner spacing markers (M2.S.6) at the new stubs, where R18,
-without stubs, ended **SIGNOFF PASS**. The central partition fails DRC in the same way (52 markers at its stubs) and hold: the routed ECO's whole reroute left 152 fill-data paths into the L1 data macros short of hold at FF, worst -45.6 ps (and -3.0 ps at TT), where R18 met +6.1 ps. Its port-register skew (36.9 ps) and slew, which R18 missed, now pass, and the L1 compare path keeps +98.3 ps of setup slack at SS, against the 50 ps that revision B needs. The top was not rebuilt on the R19
-partitions: its last build and sign-off run (R18) used the R18 central partition, with the earlier
-L1 bank, and ended **SIGNOFF FAIL** on levels alone. The top's figures, flat timing and the scan
-flush below are therefore R18's and describe the earlier RTL, and `make signoff` has not been run
-end to end on the current scripts. The misses stand in `signoff/pending`. Figures come from runs
-R19 (`runs/r19_livelock_stubs_margin.rst`) and R18 (`runs/r18_rebuild_on_new_machine.rst`):
+The design is **not signed off**: the top has not yet been rebuilt on the current partitions.
+The RTL is frozen (see below); three changes since the freeze have their reasons in the table
+there, the latest being the L1 bank's owed retry (5133422), which ends a livelock of a contended
+L1 set. Run R20 (`runs/r20_spare_chain.rst`) rebuilt both partitions from global routing with
+the flow scripts of 1dffa84, in which each spare gate's output is routed to an input of the next
+member of its kit, and the routed ECO's clock split works at the pins. Both partitions end
+**SIGNOFF PASS** in their whole sign-off runs (27 passed each), with the DRC deck clean at the
+spares, where R19's special-wire stubs broke M2 corner spacing, and the central partition's hold
+met at every corner, where R19 missed by 45.6 ps at FF. The top's last build and sign-off run
+(R18) used the R18 partitions, with the earlier L1 bank and no routed kit outputs, and ended
+**SIGNOFF FAIL** on levels alone; its figures, flat timing and the scan flush below are R18's.
+The misses stand in `signoff/pending`. Figures come from runs R20 and R18
+(`runs/r18_rebuild_on_new_machine.rst`):
 
-- Partitions (R19): each stage with `make` from an empty build folder, each partition's whole
-  sign-off run with `--record`, and our own layout, floorplan and compare-margin checks on their
-  final databases.
+- Partitions (R20): `make signoff SIGNOFF_RECORD=1` at fa24cd3 (pending rows and the spare
+  fault script as in d66040d), each stage reused from R19 where its inputs had not changed, so
+  that both partitions restarted at global routing; each partition's whole sign-off run with
+  `--record`, and our own layout, floorplan and compare-margin checks on their final databases.
 - Top (R18): `make signoff SIGNOFF_RECORD=1` from an empty build folder at 30dc0eb.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +13.4 ps (R19; R18 +4.3 ps); central +10.6 ps (R19; R18 +2.1 ps); top +37.8 ps (R18; TT +134.1, FF +187.8) | R19, R18 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +15.0 ps at FF, +18.1 ps at SS (R19); central -45.6 ps at FF and -3.0 ps at TT on 152 fill-data paths into the L1 data macros (R19, miss; R18 +6.1 ps), +24.6 ps at SS; top +6.2 ps at FF, +5.3 ps at SS (R18) | R19, R18 sign-off |
-| Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes | R18 |
-| Modes | func and shift | both timed at SS, TT and FF at every level; since 71787ca shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (quadrant R19: shift setup +7,311.8 ps, hold +18.1 ps at SS, every one of the 7,203 scan flops reached), where R18 and earlier held it at 1 and left it untimed | R19, R18 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +2.7 ps (R20; TT +236.5, FF +283.6); central +15.1 ps (R20; TT +225.1, FF +264.8); top +37.8 ps (R18; TT +134.1, FF +187.8) | R20, R18 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +16.8 ps at FF, +28.0 at TT, +30.6 at SS (R20); central +12.4 ps at FF, +21.8 at TT, +21.2 at SS (R20; R19 -45.6 ps at FF, miss); top +6.2 ps at FF, +5.3 ps at SS (R18) | R20, R18 sign-off |
+| Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes (R18 netlists) | R18 |
+| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R20: quadrant shift setup +7,309.5 ps and hold +13.5 ps at FF over all 7,203 scan flops; central +7,146.0 ps and +3.0 ps at FF, `scan_enable` to a scan flop's SE); the top's shift timing of `scan_enable` has not yet been run (R18 held it at 1) | R20, R18 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | top: no judged marker in the windows the deck ran on (303 of 1512), routing and LVS clean (R18, R17, R15; R09: one short and one marker; R10: a supply short and via-enclosure markers of the new grid, fixed); partitions: quadrant 35 markers of M2.S.6 (corner-to-corner spacing, 20 nm) at the spare output stubs in the 47 of 231 windows the deck ran on (R19, miss; R18 none), central 52 markers of M2.S.6 at the stubs in 65 of 325 windows (R19, miss; R18 none); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R19, R18 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.16% (R19), central 0.54% (R19), top 0.55% (R18) after routing | R19, R18 |
+| DRC and antenna | clean | partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325; R20; R19 35 and 52 M2.S.6 markers at the special-wire stubs, miss); top: none in 303 of 1512 windows (R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R20, R18 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 2.34% (R20), central 0.51% (R20), top 0.55% (R18) of cells after routing | R20, R18 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1% (R19), central 56.2% (R19), top 78.3% (R18) of the core (cells and macros, fill aside) | R19, R18 sign-off |
+| Utilization after routing | none set | quadrant 54.1% (R20), central 56.2% (R20), top 78.3% (R18) of the core (cells and macros, fill aside) | R20, R18 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.96% (R19), central 1.02% (R19) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share (R09 2.22% and 2.10%), fed at the assumed bump array (R18) | R19, R18 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R20), central 1.02% (R20) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array (R18) | R20, R18 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R19); central 0.97%, 18.4 um (R19); top 3.86%, 18.1 um (R18) | R19, R18 |
-| Spare pin stubs | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins (R19), central 1,600 of 1,600 (R19); the top's kits have no stubs yet (R18 predates them) | R19 |
-| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +98.3 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R19, `scripts/run_compare_margin.sh`) | R19 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.1 ps at FF and 48.2 ps (R19); central 36.9 ps at SS and 48.2 ps (R19; R18 55.1 ps at FF, miss); top 26.0 ps at SS, 8.1 ps at FF (R14: 51.6 ps at FF, miss) and 48.1 ps (R18) | R19, R18 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R20); central 0.97%, 18.4 um (R20); top 3.86%, 18.1 um (R18) | R20, R18 |
+| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600 (R20), with each gate output routed to the next kit member's input; the top's kits are not yet routed this way (R18 predates it) | R20 |
+| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +98.4 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R20, `scripts/run_compare_margin.sh`) | R20 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.9 ps at SS and 47.7 ps (R20); central 38.1 ps at SS and 49.0 ps (R20); top 26.0 ps at SS, 8.1 ps at FF and 48.1 ps (R18) | R20, R18 sign-off |
 | Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain, on the R18 netlists | R18 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,300 logic cells after routing (53,298 / 37,599 placed with taps and repair); top 20,304 placed | R08, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW (R19), central 67.9 mW (R19), top 234.0 mW for the whole CCU (R18) | R19, R18 sign-off |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,261 / 38,502 placed with taps and repair, R20); top 20,304 placed (R11) | R20, R11 |
+| Power (workload, TT) | none set | quadrant 39.2 mW (R20), central 67.9 mW (R20), top 234.0 mW for the whole CCU (R18) | R20, R18 sign-off |
 | Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -72,38 +73,37 @@ Closed:
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
-  on chains; the shift flush passes on all 44 chains of the routed netlists (R11).
-- The quadrant partition through GDS with the R19 scripts: every check of its whole sign-off run
-  passes but DRC (26 passed, setup +13.4 ps at SS, hold +15.0 ps at FF), and its own layout,
-  floorplan and routed fault checks pass (R19). Without stubs it ended SIGNOFF PASS (R18).
-- The central partition through GDS with the R19 scripts: its whole sign-off run passes all but
-  DRC and hold (23 passed, setup +10.6 ps at SS), port-register skew (36.9 ps) and slew, which
-  R18 missed, now pass, and its own layout and floorplan checks pass (R19).
-- The L1 compare path keeps +98.3 ps of setup slack at SS for revision B's change 1, measured by
-  `scripts/run_compare_margin.sh` on the R19 sign-off netlist and parasitics (96 endpoints of
+  on chains; the shift flush passes on all 44 chains of the routed netlists (R18).
+- The quadrant partition: **SIGNOFF PASS** (R20: 27 passed, setup +2.7 ps at SS, hold +16.8 ps
+  at FF), and its own layout, floorplan and routed fault checks pass.
+- The central partition: **SIGNOFF PASS** (R20: 27 passed, setup +15.1 ps at SS, hold +12.4 ps
+  at FF, port-register skew 38.1 ps), and its own layout, floorplan and compare-margin checks
+  pass.
+- Spare kit pins on M2: every kit gate's output is routed to a tied input of the next kit member
+  (1dffa84), so every kit pin reaches M2 through a V1 cut at both partitions (R20), and the DRC
+  deck is clean there. The spare check fails a kit pin without a cut; its faults fail it.
+- The central partition's hold after its routed ECO: the ECO's clock split now measures and
+  places at the pins (1dffa84). In R19 it had moved an L1 data macro's clock pin onto a buffer
+  100 um away, 136 ps later at FF; in R20 the whole reroute kept hold at +12.4 ps at FF.
+- The L1 compare path keeps +98.4 ps of setup slack at SS for revision B's change 1, measured by
+  `scripts/run_compare_margin.sh` on the R20 sign-off netlist and parasitics (96 endpoints of
   the four tag macros); the flow holds those endpoints to 50 ps (71787ca), and the check fails
-  on 30-times parasitics (-6,408.3 ps).
+  on 30-times parasitics (-8,043.9 ps).
 - The L1 livelock of a set wanted by more lines than it has ways (5133422): the bench's
   `contended_set` run, which fails on the earlier RTL, passes at every level's run, and the
   specification states the owed retry and the batch order.
 - Shift mode times `scan_enable` against its 2,000 ps budget at every level's constraints
-  (71787ca); on the R19 quadrant it reaches all 7,203 scan flops with shift setup +7,311.8 ps
-  and hold +18.1 ps at SS, and the central partition's shift setup is +7,100.7 ps.
+  (71787ca); in R20 it reaches all 7,203 quadrant and 5,759 central scan flops.
 - `make views` copies each level's SDC of both modes with the other views (71787ca).
 - The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
   of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
   round trip (9 cycles), and what `make signoff` builds now (d71cc89).
-- The top rebuilt on the R18 partitions: every check of its whole run passes but levels (see
-  the open list), setup +37.8 ps at SS, hold +5.3 ps at SS and +6.2 ps at FF, port-register skew
-  26.0 ps. Its own layout and floorplan checks pass, and the scan flush passes on all 44 chains
-  (R18; R17 on the earlier partitions).
-- `make signoff` end to end from an empty build folder (R18): 13 of 15 items pass, the misses
-  being the central partition's and the top's sign-off verdicts.
-- Flat timing across the hierarchy (R18: setup +4.3 ps at SS, hold +5.2 ps at SS and +6.0 ps
-  at FF, both modes; R17 +9.3 ps; R16 -22.8 ps), after the fill request FIFO let `fill_req_ready` select at the flops (ae3b5a0,
-  proven equivalent) and the routed ECO's swaps took the input paths under 40 ps (c8fcff8).
-- Hold repair moved to the tree stage: the central partition's global routing took 15 minutes
-  (R12: about two hours).
+- Flat timing across the hierarchy on the R18 netlists (setup +4.3 ps at SS, hold +5.2 ps at SS
+  and +6.0 ps at FF, both modes; R16 -22.8 ps), after the fill request FIFO let `fill_req_ready`
+  select at the flops (ae3b5a0, proven equivalent) and the routed ECO's swaps took the input
+  paths under 40 ps (c8fcff8).
+- Hold repair moved to the tree stage: the central partition's global routing takes about 10
+  minutes (R20; R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
   partitions' pins (R11; R09 2.22%).
 - The top's routing short beside the central partition is gone, LVS passes, and its electrical
@@ -112,34 +112,21 @@ Closed:
   register (the link takes a constant for `fill_req_id[1]`, 35c97d8).
 - The top's port-register skew (R15: 43.7 ps at FF; R14 51.6 ps) and spare-kit reach (R15: 18.0 um;
   R14 26.5 um), by the routed ECO, which now judges port registers at SS and FF and moves repair
-  cells into a kit's reach. Its rerouting repair routed the top clean in one pass of the router.
+  cells into a kit's reach.
 - Every level through clock tree, routing, extraction and GDS; the partitions' LEF and Liberty
   views at SS, TT and FF, each corner written in a session of its own from an SDC without
   set_driving_cell.
 - Own checks, each seen to fail on a bad input: SLVT share, spare kits (with the kit pins' V1
-  cuts and M2 stubs on a routed database), channels, the M7 reservation, the drop split, the L1
-  compare margin (on 30-times parasitics), the floorplan and scan check, the four-state reset run, the
+  cuts on a routed database), channels, the M7 reservation, the drop split, the L1 compare
+  margin (on 30-times parasitics), the floorplan and scan check, the four-state reset run, the
   scan flush and the fill port's equivalence proof.
 
 Open:
 
-- The quadrant's DRC: the deck finds 35 corner-to-corner spacing markers (M2.S.6, 20 nm) of
-  M2, every one at a spare output stub (R19). The stubs are special wires, which the router
-  keeps clear of shorts and spacing but not of this rule. Drawn as wires of single-pin nets,
-  they were left shorted to M2 routes instead. The likely mend is an ordinary two-pin net from
-  each output to a spare input of its kit, which the router routes and checks like any other
-  net, and that needs another routing of every level. It is a row in `signoff/pending`.
-- The central partition's hold after its routed ECO (R19): the rerouting repair added two clock
-  buffers for three sinks far from their leaf buffers and moved 23 repair buffers back within a
-  kit's reach, and the whole reroute that followed took hold at FF from +13.5 ps to -37.6 ps in
-  the flow's figures. Sign-off reads -45.6 ps at FF and -3.0 ps at TT on 152 paths from the fill
-  response registers to the L1 data macros' write data. The cause within the reroute was not
-  studied. They are rows in `signoff/pending`.
-- The top has not been rebuilt on the R19 partitions. Its last build and sign-off run (R18) used
-  the R18 central partition, with the earlier L1 bank and without stubs, and its levels check
-  failed on that partition's run; the row stays in `signoff/pending`. The top's kits have no
-  stubs yet, and flat timing and the scan flush were last run on the R18 netlists. Shift mode's
-  timing of `scan_enable` has not yet been run at the top.
+- The top has not been rebuilt on the R20 partitions. Its last build and sign-off run (R18)
+  used the R18 partitions, with the earlier L1 bank, and its levels check failed on the R18
+  central partition's run. Its kits' outputs are not yet routed, and flat timing, the scan flush
+  and shift mode's timing of `scan_enable` have not been run on the current netlists.
 - The top's routing stage has no guard against a large hold repair. A probe build on the first
   R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
   on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
@@ -220,13 +207,13 @@ with a `N passed, N failed` line. CI does not route: the routed results come fro
 | `bash scripts/run_scan_flush.sh` | a shift flush through all 44 chains of the routed netlists, and its fault |
 | `bash scripts/fill_port_equiv.sh [--fault] [REVISION]` | equivalence of the top's fill port with an earlier revision of it (Yosys), and its fault |
 | `bash scripts/run_flat_timing.sh` | flat timing of the top across the partitions' netlists and SPEFs in sta, both modes, SS setup and FF hold |
-| `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits (with the V1 cut and M2 stub of every kit pin on a routed database), channels, the M7 reservation and the drop split |
+| `bash scripts/checks/run_layout_checks.sh LEVEL [DB]` | SLVT share, spare kits (with the V1 cut of every kit pin on a routed database), channels, the M7 reservation and the drop split |
 | `bash scripts/run_compare_margin.sh [--fault]` | setup slack at SS of every path from the central partition's L1 tag macros, at least 50 ps, on its sign-off netlist and parasitics; `--fault` runs it on 30-times parasitics, which must fail |
 | `bash scripts/run_clock_report.sh LEVEL` | clock arrival, spread and skew at the registers, port registers and SRAMs of a level, or across the hierarchy with `flat` |
 
 Each flow stage runs in a fresh OpenROAD session and leaves a database; a stage runs again when
-the content of its inputs changes, not their dates. Detailed routing is pinned to 8 threads
-(`ROUTE_THREADS`), so that its results repeat.
+the content of its inputs changes, not their dates. Detailed routing and the routed ECO are pinned to 8 threads by default
+(`ROUTE_THREADS`; R20 ran them with 7 for each partition, side by side), so that their results repeat.
 The routed ECO (`ECO_REPAIR`) first swaps LVT cells for their SLVT twins, which share outline and
 pins, to repair setup, slew and late port registers without rerouting. Where misses are left
 after the swaps (hold, slew, a late port register, a cell beyond a spare kit's reach), it adds or
