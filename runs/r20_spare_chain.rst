@@ -167,4 +167,84 @@ Layout pictures: ``images/ccu_quadrant_r20.png`` and
 Top
 ===
 
-Not finished when this record was written.
+The top restarted at synthesis on the new partition views and went to GDS
+in 5,277 s (route 2,338 s, ECO 1,621 s). Its kit outputs were chained like
+the partitions' (``567 kit outputs chained to the next member's input in
+81 kits``), global routing left no congested tile (``TIMING ccu_top grt
+ss setup WNS 6.2 ps``), and the detailed route ended clean. The routed ECO
+swapped 144 cells to SLVT for the input paths under 40 ps, then moved two
+repair buffers into a spare kit's reach and rerouted their four nets::
+
+   ECO ccu_top: wire11703 moved from 48.0 um to 18.0 um of a whole kit
+   ECO ccu_top: wire11707 moved from 19.7 um to 17.9 um of a whole kit
+   ROUTE ccu_top: 0 router violations after the ECO
+   DRV ccu_top eco after: 2 slew and 0 capacitance violations
+
+The first move lengthened the wire of the BUFx24 ``wire11703``'s output
+net, and two of its loads went over the 0.32 ns slew limit at TT and FF.
+The closing stage swapped the driver to SLVT, which left both pins over,
+and took the swap back::
+
+   CLOSE ccu_top: slew round taken back, 2 slew misses with its 1 swaps, setup WNS 42.8 ps, hold WNS 11.4 ps
+
+The top's whole sign-off run fails on that alone::
+
+   FAIL  electrical   9 of 13 items passed, 63 s
+         fail slew/func/TT: 1 pins over; worst load_slew7144/A 0.3215 ns (at most 0.32)
+         fail slew/func/FF: 2 pins over; worst load_slew7144/A 0.3275 ns (at most 0.32), spare_16_flop/SE 0.3258 ns (at most 0.32)
+   SIGNOFF FAIL ccu_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same two pins fail in shift mode. Its levels check passes, reading
+both partitions' passing runs. The ECO does not judge slew again after
+its kit-reach moves; a repair (a stronger or second driver for the moved
+buffer's net, or a move that keeps the net's length) needs another ECO
+stage and sign-off run of the top, which did not fit in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - R18
+     - R20
+   * - Verdict
+     - FAIL (levels)
+     - FAIL (electrical: 2 slew pins)
+   * - Setup at SS / TT / FF (ps)
+     - +37.8 / +134.1 / +187.8
+     - +40.9 / +148.0 / +203.0
+   * - Hold at SS / TT / FF (ps)
+     - +5.3 / n/a / +6.2
+     - +16.0 / +19.3 / +11.4
+   * - Shift setup at SS (ps)
+     - ``scan_enable`` held at 1
+     - +6,814.5, ``scan_enable`` to a quadrant's pin
+   * - Port-register skew, worst corner (ps)
+     - 26.0
+     - 27.3 (FF)
+   * - Clock slew (ps)
+     - 48.1
+     - 36.4
+   * - IR drop VDD / VSS (top's share, at most 1%)
+     - 0.90% / 0.76%
+     - 0.90% / 0.76%
+   * - DRC deck (303 of 1,512 windows)
+     - clean
+     - clean
+   * - Utilization, power for the whole CCU (TT)
+     - 78.3%, 234.0 mW
+     - 78.2%, 233.7 mW
+
+Our own checks on the top's final database pass: SLVT 183 of 18,573
+cells (0.99%); 81 kits at 3.66% of cell area, farthest cell 19.0 um, all
+2,592 kit pins on M2 through a V1 cut; channels of 9.544 to 9.936 um; the
+M7 reservation; the drop split (0.9%); the floorplan and scan check.
+
+Across the hierarchy, ``scripts/run_flat_timing.sh`` on the R20 netlists
+and parasitics passes both modes: func setup +2.7 ps at SS (inside the
+quadrants, as alone), hold +16.0 ps at SS and +7.5 ps at FF (quadrant 2's
+``q2_req_offset`` inputs); shift setup +6,768.4 ps at SS. The scan flush
+passes all 44 chains (36,833 scan flops, each on exactly one chain), and
+its fault fails the chains it breaks. ``make signoff`` ended ``17 passed,
+1 failed``, the miss being the top's verdict.
+
+Layout picture: ``images/ccu_top_r20.png``.

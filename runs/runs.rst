@@ -411,6 +411,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 5,180.3
      - 56.2%
+   * - R20
+     - 1dffa84
+     - ccu_top
+     - rebuilt from synthesis on the R20 partitions by ``make signoff``, routed ECO moving two repair buffers into a kit's reach, GDS, whole sign-off run (FAIL on electrical alone: two slew pins at 0.3275 and 0.3258 ns against 0.32 ns)
+     - +40.9
+     - 0.0
+     - +11.4 at FF, +16.0 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 2,230.0
+     - 78.2%
 
 Records:
 
@@ -497,4 +508,6 @@ Records:
 - ``r20_spare_chain.rst``: every spare gate output routed to an input of
   the next kit member in place of the special-wire stubs, and the routed
   ECO's clock split measured at the pins; both partitions rebuilt from
-  global routing end SIGNOFF PASS, with the layout pictures.
+  global routing end SIGNOFF PASS, the top FAIL on two slew pins after the
+  ECO's kit-reach move, flat timing and scan flush pass, with the layout
+  pictures.

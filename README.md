@@ -9,58 +9,57 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r18.png)
+![Routed top level](runs/images/ccu_top_r20.png)
 
-The routed top level (run R18 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R20 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**: the top has not yet been rebuilt on the current partitions.
-The RTL is frozen (see below); three changes since the freeze have their reasons in the table
-there, the latest being the L1 bank's owed retry (5133422), which ends a livelock of a contended
-L1 set. Run R20 (`runs/r20_spare_chain.rst`) rebuilt both partitions from global routing with
-the flow scripts of 1dffa84, in which each spare gate's output is routed to an input of the next
-member of its kit, and the routed ECO's clock split works at the pins. Both partitions end
-**SIGNOFF PASS** in their whole sign-off runs (27 passed each), with the DRC deck clean at the
-spares, where R19's special-wire stubs broke M2 corner spacing, and the central partition's hold
-met at every corner, where R19 missed by 45.6 ps at FF. The top's last build and sign-off run
-(R18) used the R18 partitions, with the earlier L1 bank and no routed kit outputs, and ended
-**SIGNOFF FAIL** on levels alone; its figures, flat timing and the scan flush below are R18's.
-The misses stand in `signoff/pending`. Figures come from runs R20 and R18
-(`runs/r18_rebuild_on_new_machine.rst`):
+The design is **not signed off**: the top misses the slew limit on two pins. The RTL is frozen
+(see below); three changes since the freeze have their reasons in the table there, the latest
+being the L1 bank's owed retry (5133422), which ends a livelock of a contended L1 set. Run R20
+(`runs/r20_spare_chain.rst`) built every level with the flow scripts of 1dffa84, in which each
+spare gate's output is routed to an input of the next member of its kit and the routed ECO's
+clock split works at the pins. Both partitions end **SIGNOFF PASS** in their whole sign-off
+runs (27 passed each), with the DRC deck clean at the spares, where R19's special-wire stubs
+broke M2 corner spacing, and the central partition's hold met at every corner, where R19 missed
+by 45.6 ps at FF. The top ends **SIGNOFF FAIL** on electrical alone (28 passed): the routed
+ECO moved a repair buffer 30 um into a spare kit's reach, and two loads of its net came out at
+0.3275 and 0.3258 ns of slew at FF against 0.32 ns. Flat timing across the hierarchy, the scan
+flush and every own check pass. The misses stand in `signoff/pending`. Every figure below comes
+from R20 unless another run is named:
 
-- Partitions (R20): `make signoff SIGNOFF_RECORD=1` at fa24cd3 (pending rows and the spare
-  fault script as in d66040d), each stage reused from R19 where its inputs had not changed, so
-  that both partitions restarted at global routing; each partition's whole sign-off run with
-  `--record`, and our own layout, floorplan and compare-margin checks on their final databases.
-- Top (R18): `make signoff SIGNOFF_RECORD=1` from an empty build folder at 30dc0eb.
+- `make signoff SIGNOFF_RECORD=1` at fa24cd3 (pending rows and the spare fault script as in
+  d66040d), 17 of 18 items passed, the miss being the top's verdict. Each stage whose inputs
+  had not changed since R19 was reused, so both partitions restarted at global routing and the
+  top at synthesis. Each level's whole sign-off run wrote `runs/signoff.csv` (`--record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +2.7 ps (R20; TT +236.5, FF +283.6); central +15.1 ps (R20; TT +225.1, FF +264.8); top +37.8 ps (R18; TT +134.1, FF +187.8) | R20, R18 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +16.8 ps at FF, +28.0 at TT, +30.6 at SS (R20); central +12.4 ps at FF, +21.8 at TT, +21.2 at SS (R20; R19 -45.6 ps at FF, miss); top +6.2 ps at FF, +5.3 ps at SS (R18) | R20, R18 sign-off |
-| Flat timing across the hierarchy | same limits | setup +4.3 ps at SS in func mode (R17 +9.3 ps; R16 -22.8 ps, miss), hold +5.2 ps at SS and +6.0 ps at FF; shift mode passes (R18 netlists) | R18 |
-| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R20: quadrant shift setup +7,309.5 ps and hold +13.5 ps at FF over all 7,203 scan flops; central +7,146.0 ps and +3.0 ps at FF, `scan_enable` to a scan flop's SE); the top's shift timing of `scan_enable` has not yet been run (R18 held it at 1) | R20, R18 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +2.7 ps (R20; TT +236.5, FF +283.6); central +15.1 ps (R20; TT +225.1, FF +264.8); top +40.9 ps (R20; TT +148.0, FF +203.0) | R20 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +16.8 ps at FF, +28.0 at TT, +30.6 at SS (R20); central +12.4 ps at FF, +21.8 at TT, +21.2 at SS (R20; R19 -45.6 ps at FF, miss); top +11.4 ps at FF, +19.3 at TT, +16.0 at SS (R20) | R20 sign-off |
+| Flat timing across the hierarchy | same limits | func setup +2.7 ps at SS (inside the quadrants), hold +16.0 ps at SS and +7.5 ps at FF; shift setup +6,768.4 ps at SS (R20 netlists; R16 -22.8 ps, miss) | R20 |
+| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R20: quadrant shift setup +7,309.5 ps and hold +13.5 ps at FF over all 7,203 scan flops; central +7,146.0 ps and +3.0 ps at FF, `scan_enable` to a scan flop's SE; top +6,814.5 ps at SS) | R20 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | partitions: no judged marker in the windows the deck ran on (quadrant 47 of 231, central 65 of 325; R20; R19 35 and 52 M2.S.6 markers at the special-wire stubs, miss); top: none in 303 of 1512 windows (R18); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R20, R18 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 2.34% (R20), central 0.51% (R20), top 0.55% (R18) of cells after routing | R20, R18 |
+| DRC and antenna | clean | no judged marker at any level in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, top 303 of 1512; R20; R19 35 and 52 M2.S.6 markers at the partitions' special-wire stubs, miss); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R20 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 2.34% (R20), central 0.51% (R20), top 0.99% of cells after routing | R20 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1% (R20), central 56.2% (R20), top 78.3% (R18) of the core (cells and macros, fill aside) | R20, R18 sign-off |
+| Utilization after routing | none set | quadrant 54.1% (R20), central 56.2% (R20), top 78.2% of the core (cells and macros, fill aside) | R20 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R20), central 1.02% (R20) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array (R18) | R20, R18 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R20), central 1.02% (R20) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array | R20 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R20); central 0.97%, 18.4 um (R20); top 3.86%, 18.1 um (R18) | R20, R18 |
-| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600 (R20), with each gate output routed to the next kit member's input; the top's kits are not yet routed this way (R18 predates it) | R20 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R20); central 0.97%, 18.4 um (R20); top 3.66%, 19.0 um | R20 |
+| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600, top 2,592 of 2,592, with each gate output routed to the next kit member's input | R20 |
 | L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +98.4 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R20, `scripts/run_compare_margin.sh`) | R20 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.9 ps at SS and 47.7 ps (R20); central 38.1 ps at SS and 49.0 ps (R20); top 26.0 ps at SS, 8.1 ps at FF and 48.1 ps (R18) | R20, R18 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,825 scan flops on exactly one chain, on the R18 netlists | R18 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,261 / 38,502 placed with taps and repair, R20); top 20,304 placed (R11) | R20, R11 |
-| Power (workload, TT) | none set | quadrant 39.2 mW (R20), central 67.9 mW (R20), top 234.0 mW for the whole CCU (R18) | R20, R18 sign-off |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.9 ps at SS and 47.7 ps (R20); central 38.1 ps at SS and 49.0 ps (R20); top 27.3 ps at FF and 36.4 ps | R20 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,833 scan flops on exactly one chain, on the R20 netlists | R20 |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,261 / 38,502 placed with taps and repair, R20); top 4,884 logic cells, 18,573 placed | R20 |
+| Power (workload, TT) | none set | quadrant 39.2 mW (R20), central 67.9 mW (R20), top 233.7 mW for the whole CCU | R20 sign-off |
 | Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -73,14 +72,14 @@ Closed:
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
-  on chains; the shift flush passes on all 44 chains of the routed netlists (R18).
+  on chains; the shift flush passes on all 44 chains of the routed netlists (R20).
 - The quadrant partition: **SIGNOFF PASS** (R20: 27 passed, setup +2.7 ps at SS, hold +16.8 ps
   at FF), and its own layout, floorplan and routed fault checks pass.
 - The central partition: **SIGNOFF PASS** (R20: 27 passed, setup +15.1 ps at SS, hold +12.4 ps
   at FF, port-register skew 38.1 ps), and its own layout, floorplan and compare-margin checks
   pass.
 - Spare kit pins on M2: every kit gate's output is routed to a tied input of the next kit member
-  (1dffa84), so every kit pin reaches M2 through a V1 cut at both partitions (R20), and the DRC
+  (1dffa84), so every kit pin reaches M2 through a V1 cut at every level (R20), and the DRC
   deck is clean there. The spare check fails a kit pin without a cut; its faults fail it.
 - The central partition's hold after its routed ECO: the ECO's clock split now measures and
   places at the pins (1dffa84). In R19 it had moved an L1 data macro's clock pin onto a buffer
@@ -98,10 +97,16 @@ Closed:
 - The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
   of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
   round trip (9 cycles), and what `make signoff` builds now (d71cc89).
-- Flat timing across the hierarchy on the R18 netlists (setup +4.3 ps at SS, hold +5.2 ps at SS
-  and +6.0 ps at FF, both modes; R16 -22.8 ps), after the fill request FIFO let `fill_req_ready`
-  select at the flops (ae3b5a0, proven equivalent) and the routed ECO's swaps took the input
-  paths under 40 ps (c8fcff8).
+- The top rebuilt on the R20 partitions: every check of its whole run passes but electrical
+  (28 passed; setup +40.9 ps at SS, hold +11.4 ps at FF, port-register skew 27.3 ps, shift timing
+  of `scan_enable`), its levels check reads both partitions' passing runs, and its own layout
+  and floorplan checks pass (R20).
+- Flat timing across the hierarchy on the R20 netlists (func setup +2.7 ps at SS, hold +16.0 ps
+  at SS and +7.5 ps at FF; shift passes; R16 -22.8 ps), after the fill request FIFO let
+  `fill_req_ready` select at the flops (ae3b5a0, proven equivalent) and the routed ECO's swaps
+  took the input paths under 40 ps (c8fcff8).
+- `make signoff` end to end on the current scripts (R20): 17 of 18 items pass, the miss being
+  the top's sign-off verdict.
 - Hold repair moved to the tree stage: the central partition's global routing takes about 10
   minutes (R20; R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
@@ -123,10 +128,12 @@ Closed:
 
 Open:
 
-- The top has not been rebuilt on the R20 partitions. Its last build and sign-off run (R18)
-  used the R18 partitions, with the earlier L1 bank, and its levels check failed on the R18
-  central partition's run. Its kits' outputs are not yet routed, and flat timing, the scan flush
-  and shift mode's timing of `scan_enable` have not been run on the current netlists.
+- The top's slew (R20): the routed ECO moved repair buffer `wire11703` (a BUFx24) 30 um along
+  its line into a spare kit's reach, and two loads of its output net came out over the 0.32 ns
+  limit: `load_slew7144/A` at 0.3275 ns at FF and 0.3215 ns at TT, `spare_16_flop/SE` at
+  0.3258 ns at FF, in both modes. The closing stage's swap of the driver to SLVT left both over
+  and was taken back. The ECO does not judge slew again after its kit-reach moves. The top is
+  therefore SIGNOFF FAIL on electrical alone; the rows are in `signoff/pending`.
 - The top's routing stage has no guard against a large hold repair. A probe build on the first
   R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
   on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
@@ -134,7 +141,8 @@ Open:
   partition (3,075 congested tiles). On the final views the same stage put in 199 cells and
   went through. The cause of the difference was not studied (R18).
 - `make signoff` takes about 6.5 hours from an empty build folder (R18, in two calls), most of
-  it in the partitions' detailed routing and the central partition's whole reroute.
+  it in the partitions' detailed routing and the central partition's whole reroute; R20, from
+  the partitions' global routing, took about 6 hours 5 minutes.
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
