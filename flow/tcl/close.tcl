@@ -15,6 +15,7 @@ if { ![file exists $spef] } {
 }
 load_design $out/eco.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach view_corner $corners {
   read_spef -corner $view_corner $spef
 }
@@ -132,6 +133,186 @@ if { $slew_misses > 0 } {
   }
 }
 
+# SLEW BUFFERS
+# Where a long wire's resistance sets the slew, no driver cures it: a repair
+# buffer that the routed ECO moves into a spare kit's reach can lengthen its
+# net that way (R20: two loads at 0.3275 and 0.3258 ns against 0.32 ns at
+# FF, the SLVT round above taken back). A net still over the limit here is
+# split: its loads over 80% of the limit move to a new buffer, placed in
+# the run of fill cells nearest to the one of them with the least slew,
+# which is where the route reaches them first. Those nets are routed again,
+# with the nets of the buffer's neighbours, and the database is extracted
+# again in a session of its own and judged.
+set slew_fraction 0.8
+set slew_buffered 0
+proc row_at { x y } {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $x < [$box xMin] || $x > [$box xMax] } { continue }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if { $best == {} || $distance < [lindex $best 0] } { set best [list $distance $row] }
+  }
+  return [lindex $best 1]
+}
+# The run of adjoining fill cells in the row nearest to (x, y), at least
+# width wide, whose left edge is nearest to x: {x_min x_max vt cells}.
+proc fill_run_near { x y width } {
+  set row [row_at $x $y]
+  if { $row == {} } { return {} }
+  set row_box [$row getBBox]
+  set reach [expr {20 * $::dbu}]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if { [$box yMin] != [$row_box yMin] || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach } { continue }
+    lappend cells [list [$box xMin] [$box xMax] $inst]
+  }
+  set best {}
+  set run {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x_min x_max inst
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(FILLER|DECAP)\w*_ASAP7_75t_(S?L)$} $master -> kind vt] } {
+      set run {}
+      continue
+    }
+    if { $run != {} && ($x_min != [lindex $run 1] || $vt != [lindex $run 2]) } { set run {} }
+    if { $run == {} } {
+      set run [list $x_min $x_max $vt [list $inst]]
+    } else {
+      lset run 1 $x_max
+      lset run 3 [concat [lindex $run 3] [list $inst]]
+    }
+    if { [lindex $run 1] - [lindex $run 0] >= $width } {
+      set distance [expr {abs([lindex $run 0] - $x)}]
+      if { $best == {} || $distance < [lindex $best 0] } {
+        set best [list $distance {*}$run]
+      }
+    }
+  }
+  if { $best == {} } { return {} }
+  return [list {*}[lrange $best 1 end] $row]
+}
+unset_case_analysis [get_ports scan_enable]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_enable]
+if { $slew_misses > 0 } {
+  set report $out/close_slew_buffers.rpt
+  unset_case_analysis [get_ports scan_enable]
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set slew_nets [dict create]
+  foreach line [split [read $file] \n] {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } { continue }
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $inst == "NULL" } { error "closing slew report names $name, which the database lacks" }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } { error "closing slew report names $name/$pin, whose net has no driver" }
+    dict set slew_nets [$net getName] $net
+  }
+  close $file
+  if { [dict size $slew_nets] == 0 } { error "$slew_misses slew misses, but $report names no pin" }
+  # The loads of each net over the fraction of the limit, the least slew first.
+  set plans {}
+  dict for {name net} $slew_nets {
+    set loads {}
+    foreach term [$net getITerms] {
+      if { ![$term isInputSignal] } { continue }
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if { $slew > $slew_fraction * 320.0 } { lappend loads [list $slew $term $pin] }
+    }
+    set loads [lsort -real -index 0 $loads]
+    lassign [[lindex $loads 0 1] getAvgXY] ok x y
+    lappend plans [list $net $loads $x $y]
+  }
+  set_case_analysis 0 [get_ports scan_enable]
+  global_route -start_incremental
+  set neighbour_nets [dict create]
+  foreach plan $plans {
+    lassign $plan net loads x y
+    set width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]
+    set run [fill_run_near $x $y $width]
+    if { $run == {} } { error "no run of fill cells near [$net getName]'s loads for a buffer" }
+    lassign $run x_min x_max vt fills row
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    # The cells that abut the run keep no wire: their pins get access anew.
+    set row_y [[$row getBBox] yMin]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [$box yMin] != $row_y || ([$box xMax] != $x_min && [$box xMin] != $x_max) } { continue }
+      foreach term [$inst getITerms] {
+        set neighbour [$term getNet]
+        if { $neighbour != "NULL" && ![$neighbour isSpecial] } { dict set neighbour_nets [$neighbour getName] $neighbour }
+      }
+    }
+    foreach fill $fills { odb::dbInst_destroy $fill }
+    incr slew_buffered
+    set buffer_name close_slew_$slew_buffered
+    set pins [lmap load $loads {lindex $load 2}]
+    insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $pins \
+      -location [list [expr {$x_min / double($dbu)}] [expr {$row_y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [[[[lindex $loads 0 1] getNet] getFirstOutput] getInst]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x_min $row_y
+    $buffer setPlacementStatus PLACED
+    # The rest of the run takes fill of its Vt again.
+    set fill_x [expr {$x_min + [$master getWidth]}]
+    set fill_count 0
+    while { $fill_x < $x_max } {
+      set fill_master [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
+      if { $fill_x + [$fill_master getWidth] > $x_max } {
+        set fill_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+      }
+      set fill [odb::dbInst_create $block $fill_master FILLER_close_${slew_buffered}_[incr fill_count]]
+      $fill setOrient [$row getOrient]
+      $fill setLocation $fill_x $row_y
+      $fill setPlacementStatus PLACED
+      incr fill_x [$fill_master getWidth]
+    }
+    if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
+    puts [format "CLOSE %s: net %s over the slew limit, %d of its loads (%.1f to %.1f ps) moved to %s (%s) at (%.3f, %.3f)" \
+      $level [$net getName] [llength $loads] [lindex $loads 0 0] [lindex $loads end 0] [$buffer getName] [$master getName] \
+      [expr {$x_min / double($dbu)}] [expr {$row_y / double($dbu)}]]
+  }
+  dict for {name neighbour} $neighbour_nets {
+    if { [$neighbour getWire] != "NULL" } { odb::dbWire_destroy [$neighbour getWire] }
+  }
+  puts "CLOSE $level: [dict size $neighbour_nets] nets of the buffers' neighbours routed again"
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out/close_congestion.rpt
+  detailed_route -output_drc $out/close_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 64
+  set violations 0
+  if { [file exists $out/close_drc.rpt] } {
+    set drc [open $out/close_drc.rpt]
+    set violations [llength [regexp -all -inline {violation type} [read $drc]]]
+    close $drc
+  }
+  puts "ROUTE $level: $violations router violations after the slew buffers"
+  write_db $out/close.odb
+  set buffered_spef $out/close_buffered.spef
+  set ::env(EXTRACT_DB) $out/close.odb
+  set ::env(EXTRACT_SPEF) $buffered_spef
+  exec openroad -exit -no_init -threads [ord::thread_count] -log $out/close_buffered_extract.log flow/tcl/extract.tcl
+  if { ![file exists $buffered_spef] } {
+    error "extraction of $out/close.odb wrote no $buffered_spef"
+  }
+  foreach view_corner $corners {
+    read_spef -corner $view_corner $buffered_spef
+  }
+  unset_case_analysis [get_ports scan_enable]
+  set slew_left [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_enable]
+  puts [format "CLOSE %s: %d slew buffers, %d slew misses left of %d, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
+    $level $slew_buffered $slew_left $slew_misses [sta::worst_slack -max -corner ss] [hold_worst]]
+}
+
 # LATE PORT REGISTERS
 # The whole reroute moves clock wires too: after R16's repair one port
 # register read 51.4 ps after the mean at FF, against sign-off's 50 ps. The
@@ -201,14 +382,14 @@ foreach view_corner $corners {
   puts [format "TIMING %s close %s setup WNS %.1f ps, hold WNS %.1f ps" $level $view_corner \
     [sta::worst_slack -max -corner $view_corner] [sta::worst_slack -min -corner $view_corner]]
 }
-if { $swapped == 0 } {
+if { $swapped == 0 && $slew_buffered == 0 } {
   puts "CLOSE $level: no change"
   # The copy keeps the source's time, which make would read as older than
   # the stage's input list, and the stage would run again on every call.
   file copy -force $out/eco.odb $out/close.odb
   file mtime $out/close.odb [clock seconds]
 } else {
-  puts "CLOSE $level: $swapped cells swapped between LVT and SLVT"
+  puts "CLOSE $level: $swapped cells swapped between LVT and SLVT, $slew_buffered slew buffers"
   write_db $out/close.odb
 }
 report_cell_counts close
