@@ -422,6 +422,17 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,230.0
      - 78.2%
+   * - R21
+     - 9ff19bf
+     - ccu_top
+     - closing stage on the R20 ECO database splitting the one net over the slew limit with a new buffer, GDS, whole sign-off run (PASS); ``make signoff`` 18 of 18
+     - +40.9
+     - 0.0
+     - +11.4 at FF, +16.0 at SS
+     - n/a (closing stage)
+     - 0 (router, DRC deck clean)
+     - 2,230.3
+     - 78.2%
 
 Records:
 
@@ -511,3 +522,8 @@ Records:
   global routing end SIGNOFF PASS, the top FAIL on two slew pins after the
   ECO's kit-reach move, flat timing and scan flush pass, with the layout
   pictures.
+- ``r21_slew_buffer.rst``: the cause of R20's top slew miss (the kit-reach
+  move lengthened a net's M2 by 31 um), a double-width reroute that the
+  router could not finish, and the closing stage's split of the net with a
+  new buffer; the top ends SIGNOFF PASS and ``make signoff`` 18 of 18, with
+  the top's layout picture.

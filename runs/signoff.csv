@@ -41,15 +41,15 @@ ccu_top,bench_refill_lines_per_cycle,0.679
 ccu_top,bench_uniform_hit_latency_cycles,6
 ccu_top,bench_workload_window_end_ns,5180
 ccu_top,bench_workload_window_start_ns,3180
-ccu_top,cell_area_um2,2230.03
+ccu_top,cell_area_um2,2230.29
 ccu_top,core_area_um2,147819
 ccu_top,die_area_um2,148268
 ccu_top,excepted_endpoints,0
 ccu_top,exceptions,1
 ccu_top,hold_slack_ns,0.011407
 ccu_top,period_ns,1
-ccu_top,power_mw,233.694
+ccu_top,power_mw,233.693
 ccu_top,setup_slack_ns,0.040921
 ccu_top,synth_cells,5003
 ccu_top,timed_endpoints,26943
-ccu_top,wire_length_um,215930
+ccu_top,wire_length_um,215925

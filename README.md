@@ -9,57 +9,59 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r20.png)
+![Routed top level](runs/images/ccu_top_r21.png)
 
-The routed top level (run R20 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R21 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**: the top misses the slew limit on two pins. The RTL is frozen
-(see below); three changes since the freeze have their reasons in the table there, the latest
-being the L1 bank's owed retry (5133422), which ends a livelock of a contended L1 set. Run R20
+Every level ends **SIGNOFF PASS** in its whole sign-off run, and `make signoff` passes 18 of 18
+items (run R21, `runs/r21_slew_buffer.rst`, at 9ff19bf). The RTL is frozen (see below); three
+changes since the freeze have their reasons in the table there, the latest being the L1 bank's
+owed retry (5133422), which ends a livelock of a contended L1 set. Run R20
 (`runs/r20_spare_chain.rst`) built every level with the flow scripts of 1dffa84, in which each
 spare gate's output is routed to an input of the next member of its kit and the routed ECO's
-clock split works at the pins. Both partitions end **SIGNOFF PASS** in their whole sign-off
-runs (27 passed each), with the DRC deck clean at the spares, where R19's special-wire stubs
-broke M2 corner spacing, and the central partition's hold met at every corner, where R19 missed
-by 45.6 ps at FF. The top ends **SIGNOFF FAIL** on electrical alone (28 passed): the routed
-ECO moved a repair buffer 30 um into a spare kit's reach, and two loads of its net came out at
-0.3275 and 0.3258 ns of slew at FF against 0.32 ns. Flat timing across the hierarchy, the scan
-flush and every own check pass. The misses stand in `signoff/pending`. Every figure below comes
-from R20 unless another run is named:
+clock split works at the pins; both partitions signed off there (27 passed each), and the top
+failed electrical alone, since the routed ECO had moved a repair buffer 30 um into a spare
+kit's reach and two loads of its net came out at 0.3275 and 0.3258 ns of slew at FF against
+0.32 ns. In R21 the closing stage (9ff19bf) split that net with a new buffer at the foot of
+its long wire, on the R20 databases: the top's worst slew is now 0.1758 ns at FF, and its
+whole run passes (29 passed). Flat timing across the hierarchy, the scan flush and every own
+check pass. Revision B is not built. The partitions' figures below come from R20 (their R21
+runs read the same databases and gave the same figures); the top's come from R21:
 
-- `make signoff SIGNOFF_RECORD=1` at fa24cd3 (pending rows and the spare fault script as in
-  d66040d), 17 of 18 items passed, the miss being the top's verdict. Each stage whose inputs
-  had not changed since R19 was reused, so both partitions restarted at global routing and the
-  top at synthesis. Each level's whole sign-off run wrote `runs/signoff.csv` (`--record`).
+- `make gds-ccu_top` (`ROUTE_THREADS=7`, `FLOW_THREADS=4`) and then `make signoff
+  SIGNOFF_RECORD=1` (`THREADS=4`) at 9ff19bf, 18 of 18 items passed. Each stage whose inputs had
+  not changed since R20 was reused, so every level's closing stage ran again and only the top's
+  changed its database. Each level's whole sign-off run wrote `runs/signoff.csv` (`--record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +2.7 ps (R20; TT +236.5, FF +283.6); central +15.1 ps (R20; TT +225.1, FF +264.8); top +40.9 ps (R20; TT +148.0, FF +203.0) | R20 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +16.8 ps at FF, +28.0 at TT, +30.6 at SS (R20); central +12.4 ps at FF, +21.8 at TT, +21.2 at SS (R20; R19 -45.6 ps at FF, miss); top +11.4 ps at FF, +19.3 at TT, +16.0 at SS (R20) | R20 sign-off |
-| Flat timing across the hierarchy | same limits | func setup +2.7 ps at SS (inside the quadrants), hold +16.0 ps at SS and +7.5 ps at FF; shift setup +6,768.4 ps at SS (R20 netlists; R16 -22.8 ps, miss) | R20 |
-| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R20: quadrant shift setup +7,309.5 ps and hold +13.5 ps at FF over all 7,203 scan flops; central +7,146.0 ps and +3.0 ps at FF, `scan_enable` to a scan flop's SE; top +6,814.5 ps at SS) | R20 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +2.7 ps (R20; TT +236.5, FF +283.6); central +15.1 ps (R20; TT +225.1, FF +264.8); top +40.9 ps (R21; TT +148.0, FF +203.0) | R20, R21 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +16.8 ps at FF, +28.0 at TT, +30.6 at SS (R20); central +12.4 ps at FF, +21.8 at TT, +21.2 at SS (R20; R19 -45.6 ps at FF, miss); top +11.4 ps at FF, +19.3 at TT, +16.0 at SS (R21) | R20, R21 sign-off |
+| Flat timing across the hierarchy | same limits | func setup +2.7 ps at SS (inside the quadrants), hold +16.0 ps at SS and +7.5 ps at FF; shift setup +6,768.4 ps at SS (R21 netlists; R16 -22.8 ps, miss) | R21 |
+| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R20: quadrant shift setup +7,309.5 ps and hold +13.5 ps at FF over all 7,203 scan flops; central +7,146.0 ps and +3.0 ps at FF, `scan_enable` to a scan flop's SE; top +6,814.5 ps at SS, R21) | R20, R21 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | no judged marker at any level in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, top 303 of 1512; R20; R19 35 and 52 M2.S.6 markers at the partitions' special-wire stubs, miss); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R20 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 2.34% (R20), central 0.51% (R20), top 0.99% of cells after routing | R20 |
+| DRC and antenna | clean | no judged marker at any level in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, top 303 of 1512, R21; R20; R19 35 and 52 M2.S.6 markers at the partitions' special-wire stubs, miss); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R20, R21 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 2.34% (R20), central 0.51% (R20), top 0.99% of cells after routing (R21) | R20, R21 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1% (R20), central 56.2% (R20), top 78.2% of the core (cells and macros, fill aside) | R20 sign-off |
+| Utilization after routing | none set | quadrant 54.1% (R20), central 56.2% (R20), top 78.2% of the core (cells and macros, fill aside; R21) | R20, R21 sign-off |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R20), central 1.02% (R20) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array | R20 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R20), central 1.02% (R20) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array (R21) | R20, R21 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R20); central 0.97%, 18.4 um (R20); top 3.66%, 19.0 um | R20 |
-| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600, top 2,592 of 2,592, with each gate output routed to the next kit member's input | R20 |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R20); central 0.97%, 18.4 um (R20); top 3.66%, 19.0 um (R21) | R20, R21 |
+| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600, top 2,592 of 2,592 (R21), with each gate output routed to the next kit member's input | R20, R21 |
 | L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +98.4 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R20, `scripts/run_compare_margin.sh`) | R20 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.9 ps at SS and 47.7 ps (R20); central 38.1 ps at SS and 49.0 ps (R20); top 27.3 ps at FF and 36.4 ps | R20 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,833 scan flops on exactly one chain, on the R20 netlists | R20 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,261 / 38,502 placed with taps and repair, R20); top 4,884 logic cells, 18,573 placed | R20 |
-| Power (workload, TT) | none set | quadrant 39.2 mW (R20), central 67.9 mW (R20), top 233.7 mW for the whole CCU | R20 sign-off |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 36.9 ps at SS and 47.7 ps (R20); central 38.1 ps at SS and 49.0 ps (R20); top 27.3 ps at FF and 36.4 ps (R21) | R20, R21 sign-off |
+| Data slew | at most 0.32 ns at every pin | quadrant worst 0.3046 ns at SS, 0.2998 at FF (R20); central 0.2927 ns at SS, 0.2942 at FF (R20); top 0.271 ns at SS, 0.1931 at TT, 0.1758 at FF (R21; R20 0.3275 ns at FF, miss) | R20, R21 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,833 scan flops on exactly one chain, on the R21 netlists | R21 |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,261 / 38,502 placed with taps and repair, R20); top 4,884 logic cells, 18,574 placed (R21) | R20, R21 |
+| Power (workload, TT) | none set | quadrant 39.2 mW (R20), central 67.9 mW (R20), top 233.7 mW for the whole CCU (R21) | R20, R21 sign-off |
 | Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -72,7 +74,7 @@ Closed:
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
-  on chains; the shift flush passes on all 44 chains of the routed netlists (R20).
+  on chains; the shift flush passes on all 44 chains of the routed netlists (R21).
 - The quadrant partition: **SIGNOFF PASS** (R20: 27 passed, setup +2.7 ps at SS, hold +16.8 ps
   at FF), and its own layout, floorplan and routed fault checks pass.
 - The central partition: **SIGNOFF PASS** (R20: 27 passed, setup +15.1 ps at SS, hold +12.4 ps
@@ -97,16 +99,19 @@ Closed:
 - The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
   of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
   round trip (9 cycles), and what `make signoff` builds now (d71cc89).
-- The top rebuilt on the R20 partitions: every check of its whole run passes but electrical
-  (28 passed; setup +40.9 ps at SS, hold +11.4 ps at FF, port-register skew 27.3 ps, shift timing
-  of `scan_enable`), its levels check reads both partitions' passing runs, and its own layout
-  and floorplan checks pass (R20).
-- Flat timing across the hierarchy on the R20 netlists (func setup +2.7 ps at SS, hold +16.0 ps
+- The top: **SIGNOFF PASS** (R21: 29 passed; setup +40.9 ps at SS, hold +11.4 ps at FF,
+  port-register skew 27.3 ps, worst data slew 0.1758 ns at FF, shift timing of `scan_enable`),
+  its levels check reads both partitions' passing runs, and its own layout and floorplan checks
+  pass.
+- The top's slew after the routed ECO's kit-reach move (R20: 0.3275 ns at FF on two loads of one
+  net): the closing stage splits a net still over the limit with a new buffer where its route
+  reaches the loads, reroutes it and judges it again (9ff19bf); in R21 that net's worst pin is
+  0.1168 ns at SS and FF.
+- Flat timing across the hierarchy on the R21 netlists (func setup +2.7 ps at SS, hold +16.0 ps
   at SS and +7.5 ps at FF; shift passes; R16 -22.8 ps), after the fill request FIFO let
   `fill_req_ready` select at the flops (ae3b5a0, proven equivalent) and the routed ECO's swaps
   took the input paths under 40 ps (c8fcff8).
-- `make signoff` end to end on the current scripts (R20): 17 of 18 items pass, the miss being
-  the top's sign-off verdict.
+- `make signoff` end to end on the current scripts (R21): 18 of 18 items pass.
 - Hold repair moved to the tree stage: the central partition's global routing takes about 10
   minutes (R20; R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
@@ -128,12 +133,11 @@ Closed:
 
 Open:
 
-- The top's slew (R20): the routed ECO moved repair buffer `wire11703` (a BUFx24) 30 um along
-  its line into a spare kit's reach, and two loads of its output net came out over the 0.32 ns
-  limit: `load_slew7144/A` at 0.3275 ns at FF and 0.3215 ns at TT, `spare_16_flop/SE` at
-  0.3258 ns at FF, in both modes. The closing stage's swap of the driver to SLVT left both over
-  and was taken back. The ECO does not judge slew again after its kit-reach moves. The top is
-  therefore SIGNOFF FAIL on electrical alone; the rows are in `signoff/pending`.
+- The routed ECO still moves a repair buffer into a kit's reach along the line to the nearest
+  kit, without judging the slew of its nets; the closing stage catches a net that goes over the
+  limit (R20, R21), at the cost of a further detailed route of the top (45 minutes in R21). A
+  double-width reroute of such a net was tried first and stopped with `DRT-0206` after 17
+  router passes (R21).
 - The top's routing stage has no guard against a large hold repair. A probe build on the first
   R18 central views met timing at the tree stage but collapsed in global routing (setup -3.2 ns
   on the router's estimate): 593 hold misses, 679 delay cells with no room near their nets, and
@@ -227,7 +231,14 @@ pins, to repair setup, slew and late port registers without rerouting. Where mis
 after the swaps (hold, slew, a late port register, a cell beyond a spare kit's reach), it adds or
 moves cells and reroutes their nets and those of the cells beside them, with the old fillers put
 back (`auto`, the default). `swap` stops after the swaps, `1` goes to the rerouting repair at
-once, and `0` keeps the routed database.
+once, and `0` keeps the routed database. The closing stage after it swaps LVT cells on the
+data paths of endpoints under 2 ps to SLVT, swaps the drivers of nets over the slew limit, and
+splits a net still over the limit with a new buffer in the fill nearest its loads, rerouting it
+and judging the database again on a new extraction.
+
+`flow/retired/spare_stubs.tcl` drew the spare kits' output stubs on the routed databases of R19
+and earlier; the layout no longer needs it, since each kit output is now routed to the next kit
+member. It stays in the tree outside the build and CI, and runs in the flow of commit a0d1ec2.
 
 Results go to `build/`, which is not committed.
 
@@ -240,7 +251,7 @@ Results go to `build/`, which is not committed.
 | `tests/cases/` | directed cases that the bench reads |
 | `model/` | Murphi models of the lookup pipeline and of the protocol messages |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | synthesis configuration, the Tcl stages (scan, floorplan, power grid, placement, spares, clock tree, routing, ECO, extraction, views) and GDS streaming |
+| `flow/` | synthesis configuration, the Tcl stages (scan, floorplan, power grid, placement, spares, clock tree, routing, ECO, closing, extraction, views) and GDS streaming; `flow/retired/` holds scripts outside the build |
 | `designs/`, `signoff/` | sign-off configuration; `signoff/*.limits.toml` are the specification's locked limits |
 | `scripts/` | CI recipe and our own checks |
 | `doc/` | specification, interface, design review |
