@@ -1374,6 +1374,18 @@ A partition's timing view gives its hold checks without the 5% derate on its
 own tree, which flat timing applies, so the top repairs hold with 20 ps more
 uncertainty at the partitions' clock pins.
 
+Hold is repaired and judged on the functional constraints with
+``scan_enable`` free, so the shift paths into the SI pins are timed in every
+stage. Those constraints give ``scan_enable`` no input delay, so its own
+paths to the SE pins and the clock-gate test pins are timed only from the
+closing stage on, which gives the port shift mode's minimum delay (zero at
+the register nearest the mean arrival). The closing stage puts an HB delay
+cell of its own in front of every register or clock-gate input still under
+4 ps of hold at SS or FF with at least 100 ps of setup slack, in the run of
+fill nearest to it, routes the changed nets and their neighbours again and
+judges the layout on a new extraction. The spare flops sit late on their
+clock leaves, so their SE pins are the usual candidates.
+
 Flat timing measures the top's input budgets from the register nearest the
 mean over every register, the partitions' included, and that register is
 clocked about 33 ps after the top's own reference at SS. The top's routed

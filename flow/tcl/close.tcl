@@ -23,11 +23,212 @@ read_sdc [sdc_file func]
 set_propagated_clock [all_clocks]
 hold_compare_margin
 
+# SCAN ENABLE
+# The functional constraints hold scan_enable at 0 and give it no input
+# delay, so a free scan_enable alone leaves its paths untimed. It takes
+# shift mode's minimum delay here, zero at the register nearest the mean
+# arrival, and every hold judged below includes its paths to the SE pins
+# and clock-gate test pins. No maximum is set: shift mode's 2 ns budget
+# would read as a setup miss against the functional clock.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_enable]
+
 proc hold_worst {} {
   unset_case_analysis [get_ports scan_enable]
   set worst [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
   set_case_analysis 0 [get_ports scan_enable]
   return $worst
+}
+
+# NEW CELLS ON THE ROUTED DATABASE
+# A new cell goes into a run of fill cells near its loads, with the run's
+# Vt, and the rest of the run takes fill again. Its nets and the nets of the
+# cells that abut the run are routed again, since those pins get access
+# anew, and the database is extracted again in a session of its own.
+set neighbour_nets [dict create]
+# The run of adjoining fill cells at least width wide, in the rows within
+# 3 um of (x, y), whose left edge is nearest to (x, y): {x_min x_max vt
+# cells row}.
+proc fill_run_near { x y width } {
+  set reach [expr {20 * $::dbu}]
+  set rows [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $x < [$box xMin] || $x > [$box xMax] || abs([$box yMin] + [$box dy] / 2.0 - $y) > 3 * $::dbu } { continue }
+    dict set rows [$box yMin] $row
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if { ![dict exists $rows [$box yMin]] || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach } { continue }
+    lappend cells [list [$box yMin] [$box xMin] [$box xMax] $inst]
+  }
+  set best {}
+  set run {}
+  foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $cells]] {
+    lassign $cell y_min x_min x_max inst
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(FILLER|DECAP)\w*_ASAP7_75t_(S?L)$} $master -> kind vt] } {
+      set run {}
+      continue
+    }
+    if { $run != {} && ($y_min != [lindex $run 4] || $x_min != [lindex $run 1] || $vt != [lindex $run 2]) } { set run {} }
+    if { $run == {} } {
+      set run [list $x_min $x_max $vt [list $inst] $y_min]
+    } else {
+      lset run 1 $x_max
+      lset run 3 [concat [lindex $run 3] [list $inst]]
+    }
+    if { [lindex $run 1] - [lindex $run 0] >= $width } {
+      set row [dict get $rows $y_min]
+      set distance [expr {abs([lindex $run 0] - $x) + abs($y_min + [[$row getBBox] dy] / 2.0 - $y)}]
+      if { $best == {} || $distance < [lindex $best 0] } {
+        set best [list $distance {*}[lrange $run 0 3] $row]
+      }
+    }
+  }
+  if { $best == {} } { return {} }
+  return [lrange $best 1 end]
+}
+
+# Puts a cell of the kind (BUFx12f, HB1xp67, ...) in front of the loads of
+# net, in the run of fill cells at least room wide nearest to (x, y).
+# Returns {cell x_max vt row}, from which refill completes the run.
+proc place_in_fill { net terms x y kind room name } {
+  set block [ord::get_db_block]
+  set run [fill_run_near $x $y $room]
+  if { $run == {} } { error "no run of fill cells near [$net getName]'s loads for $name" }
+  lassign $run x_min x_max vt fills row
+  set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$vt]
+  if { $master == "NULL" } { error "the library has no ${kind}_ASAP7_75t_$vt" }
+  set row_y [[$row getBBox] yMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box yMin] != $row_y || ([$box xMax] != $x_min && [$box xMin] != $x_max) } { continue }
+    foreach term [$inst getITerms] {
+      set neighbour [$term getNet]
+      if { $neighbour != "NULL" && ![$neighbour isSpecial] } { dict set ::neighbour_nets [$neighbour getName] $neighbour }
+    }
+  }
+  foreach fill $fills { odb::dbInst_destroy $fill }
+  set pins [lmap term $terms {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+  insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $pins \
+    -location [list [expr {$x_min / double($::dbu)}] [expr {$row_y / double($::dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  set cell [[[[lindex $terms 0] getNet] getFirstOutput] getInst]
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x_min $row_y
+  $cell setPlacementStatus PLACED
+  if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
+  return [list $cell $x_max $vt $row]
+}
+
+proc refill { cell x_max vt row } {
+  set block [ord::get_db_block]
+  set row_y [[$row getBBox] yMin]
+  set fill_x [[$cell getBBox] xMax]
+  set fill_count 0
+  while { $fill_x < $x_max } {
+    set fill_master [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
+    if { $fill_x + [$fill_master getWidth] > $x_max } {
+      set fill_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+    }
+    set fill [odb::dbInst_create $block $fill_master FILLER_[$cell getName]_[incr fill_count]]
+    $fill setOrient [$row getOrient]
+    $fill setLocation $fill_x $row_y
+    $fill setPlacementStatus PLACED
+    incr fill_x [$fill_master getWidth]
+  }
+}
+
+# Routes what place_in_fill left unrouted, writes the database and reads
+# its new extraction.
+proc route_new_cells { label } {
+  dict for {name neighbour} $::neighbour_nets {
+    if { [$neighbour getWire] != "NULL" } { odb::dbWire_destroy [$neighbour getWire] }
+  }
+  puts "CLOSE $::level: [dict size $::neighbour_nets] nets beside the new [string map {_ " "} $label] routed again"
+  set ::neighbour_nets [dict create]
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::out/close_${label}_congestion.rpt
+  file delete -force $::out/close_${label}_drc.rpt
+  detailed_route -output_drc $::out/close_${label}_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 64
+  set violations 0
+  if { [file exists $::out/close_${label}_drc.rpt] } {
+    set drc [open $::out/close_${label}_drc.rpt]
+    set violations [llength [regexp -all -inline {violation type} [read $drc]]]
+    close $drc
+  }
+  puts "ROUTE $::level: $violations router violations after the [string map {_ " "} $label]"
+  write_db $::out/close.odb
+  set spef $::out/close_${label}.spef
+  set ::env(EXTRACT_DB) $::out/close.odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -threads [ord::thread_count] -log $::out/close_${label}_extract.log flow/tcl/extract.tcl
+  if { ![file exists $spef] } {
+    error "extraction of $::out/close.odb wrote no $spef"
+  }
+  foreach view_corner $::corners {
+    read_spef -corner $view_corner $spef
+  }
+}
+
+# HOLD DELAY CELLS
+# A register or clock-gate input under the hold target at either corner,
+# with 100 ps of setup slack or more, gets a delay cell of its own. The smallest
+# HB cell that brings the input 2 ps over the target before routing is
+# kept, since the new wires add a little delay. The HB cells are on the
+# don't-use list for the other stages' repairs and are freed here.
+set hold_target 4.0
+set hold_kinds {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set hold_cells 0
+unset_case_analysis [get_ports scan_enable]
+set hold_ends [dict create]
+foreach view_corner {ss ff} {
+  foreach end [find_timing_paths -path_delay min -corner $view_corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $end endpoint]
+    dict set hold_ends [get_full_name $pin] $pin
+  }
+}
+set hold_plans {}
+dict for {name pin} $hold_ends {
+  set term [sta::sta_to_db_pin $pin]
+  set setup [get_property $pin slack_max]
+  if { $term == "NULL" || $term == "" || ![regexp {^(SDF|DFF|ICG)} [[[$term getInst] getMaster] getName]] } {
+    puts [format "CLOSE %s: hold at %s %.1f ps, left as it is: not a register input" $level $name [get_property $pin slack_min]]
+  } elseif { $setup < 100.0 } {
+    puts [format "CLOSE %s: hold at %s %.1f ps, left as it is: setup slack %.1f ps" $level $name [get_property $pin slack_min] $setup]
+  } else {
+    lappend hold_plans [list $term $pin]
+  }
+}
+if { $hold_plans != {} } {
+  set hold_before [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+  unset_dont_use [get_lib_cells [lmap kind $hold_kinds {string cat */ $kind _ASAP7_75t_*}]]
+  set room [[[ord::get_db] findMaster [lindex $hold_kinds end]_ASAP7_75t_L] getWidth]
+  global_route -start_incremental
+  foreach plan $hold_plans {
+    lassign $plan term pin
+    set slack [get_property $pin slack_min]
+    lassign [$term getAvgXY] ok x y
+    incr hold_cells
+    lassign [place_in_fill [$term getNet] [list $term] $x $y [lindex $hold_kinds 0] $room close_hold_$hold_cells] cell x_max vt row
+    foreach next [lrange $hold_kinds 1 end] {
+      if { [get_property $pin slack_min] >= $hold_target + 2.0 } { break }
+      $cell swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$vt]
+    }
+    refill $cell $x_max $vt $row
+    puts [format "CLOSE %s: hold at %s %.1f ps, %s (%s) put in front of it at (%.3f, %.3f), %.1f ps before routing" \
+      $level [get_full_name $pin] $slack [$cell getName] [[$cell getMaster] getName] \
+      {*}[lmap coordinate [$cell getOrigin] {expr {$coordinate / double($dbu)}}] [get_property $pin slack_min]]
+  }
+  set_dont_use [get_lib_cells [lmap kind $hold_kinds {string cat */ $kind _ASAP7_75t_*}]]
+  set_case_analysis 0 [get_ports scan_enable]
+  route_new_cells hold_cells
+  puts [format "CLOSE %s: %d hold delay cells, setup WNS %.1f ps at SS, hold WNS %.1f ps, was %.1f ps" \
+    $level $hold_cells [sta::worst_slack -max -corner ss] [hold_worst] $hold_before]
+} else {
+  set_case_analysis 0 [get_ports scan_enable]
 }
 
 # CLOSING SWAPS
@@ -36,9 +237,8 @@ proc hold_worst {} {
 # repair in R16. Every LVT cell on the data path to an endpoint under 2 ps at
 # SS takes its SLVT twin, which has the same outline and pins, so every wire
 # stands. Clock cells are left alone, because clock swaps after a reroute
-# broke setup in R15. A round that takes hold under 4 ps, or lower than it
-# was, is taken back.
-set hold_target 4.0
+# broke setup in R15. A round that takes hold under the target, or lower
+# than it was, is taken back.
 set db [ord::get_db]
 set setup_before [sta::worst_slack -max -corner ss]
 set hold_before [hold_worst]
@@ -140,60 +340,9 @@ if { $slew_misses > 0 } {
 # FF, the SLVT round above taken back). A net still over the limit here is
 # split: its loads over 80% of the limit move to a new buffer, placed in
 # the run of fill cells nearest to the one of them with the least slew,
-# which is where the route reaches them first. Those nets are routed again,
-# with the nets of the buffer's neighbours, and the database is extracted
-# again in a session of its own and judged.
+# which is where the route reaches them first.
 set slew_fraction 0.8
 set slew_buffered 0
-proc row_at { x y } {
-  set best {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if { $x < [$box xMin] || $x > [$box xMax] } { continue }
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-    if { $best == {} || $distance < [lindex $best 0] } { set best [list $distance $row] }
-  }
-  return [lindex $best 1]
-}
-# The run of adjoining fill cells in the row nearest to (x, y), at least
-# width wide, whose left edge is nearest to x: {x_min x_max vt cells}.
-proc fill_run_near { x y width } {
-  set row [row_at $x $y]
-  if { $row == {} } { return {} }
-  set row_box [$row getBBox]
-  set reach [expr {20 * $::dbu}]
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    if { [$box yMin] != [$row_box yMin] || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach } { continue }
-    lappend cells [list [$box xMin] [$box xMax] $inst]
-  }
-  set best {}
-  set run {}
-  foreach cell [lsort -integer -index 0 $cells] {
-    lassign $cell x_min x_max inst
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(FILLER|DECAP)\w*_ASAP7_75t_(S?L)$} $master -> kind vt] } {
-      set run {}
-      continue
-    }
-    if { $run != {} && ($x_min != [lindex $run 1] || $vt != [lindex $run 2]) } { set run {} }
-    if { $run == {} } {
-      set run [list $x_min $x_max $vt [list $inst]]
-    } else {
-      lset run 1 $x_max
-      lset run 3 [concat [lindex $run 3] [list $inst]]
-    }
-    if { [lindex $run 1] - [lindex $run 0] >= $width } {
-      set distance [expr {abs([lindex $run 0] - $x)}]
-      if { $best == {} || $distance < [lindex $best 0] } {
-        set best [list $distance {*}$run]
-      }
-    }
-  }
-  if { $best == {} } { return {} }
-  return [list {*}[lrange $best 1 end] $row]
-}
 unset_case_analysis [get_ports scan_enable]
 set slew_misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_enable]
@@ -232,80 +381,18 @@ if { $slew_misses > 0 } {
   }
   set_case_analysis 0 [get_ports scan_enable]
   global_route -start_incremental
-  set neighbour_nets [dict create]
+  set room [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]
   foreach plan $plans {
     lassign $plan net loads x y
-    set width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]
-    set run [fill_run_near $x $y $width]
-    if { $run == {} } { error "no run of fill cells near [$net getName]'s loads for a buffer" }
-    lassign $run x_min x_max vt fills row
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
-    # The cells that abut the run keep no wire: their pins get access anew.
-    set row_y [[$row getBBox] yMin]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if { [$box yMin] != $row_y || ([$box xMax] != $x_min && [$box xMin] != $x_max) } { continue }
-      foreach term [$inst getITerms] {
-        set neighbour [$term getNet]
-        if { $neighbour != "NULL" && ![$neighbour isSpecial] } { dict set neighbour_nets [$neighbour getName] $neighbour }
-      }
-    }
-    foreach fill $fills { odb::dbInst_destroy $fill }
     incr slew_buffered
-    set buffer_name close_slew_$slew_buffered
-    set pins [lmap load $loads {lindex $load 2}]
-    insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $pins \
-      -location [list [expr {$x_min / double($dbu)}] [expr {$row_y / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set buffer [[[[lindex $loads 0 1] getNet] getFirstOutput] getInst]
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $x_min $row_y
-    $buffer setPlacementStatus PLACED
-    # The rest of the run takes fill of its Vt again.
-    set fill_x [expr {$x_min + [$master getWidth]}]
-    set fill_count 0
-    while { $fill_x < $x_max } {
-      set fill_master [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
-      if { $fill_x + [$fill_master getWidth] > $x_max } {
-        set fill_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
-      }
-      set fill [odb::dbInst_create $block $fill_master FILLER_close_${slew_buffered}_[incr fill_count]]
-      $fill setOrient [$row getOrient]
-      $fill setLocation $fill_x $row_y
-      $fill setPlacementStatus PLACED
-      incr fill_x [$fill_master getWidth]
-    }
-    if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
+    set terms [lmap load $loads {lindex $load 1}]
+    lassign [place_in_fill $net $terms $x $y BUFx12f $room close_slew_$slew_buffered] buffer x_max vt row
+    refill $buffer $x_max $vt $row
     puts [format "CLOSE %s: net %s over the slew limit, %d of its loads (%.1f to %.1f ps) moved to %s (%s) at (%.3f, %.3f)" \
-      $level [$net getName] [llength $loads] [lindex $loads 0 0] [lindex $loads end 0] [$buffer getName] [$master getName] \
-      [expr {$x_min / double($dbu)}] [expr {$row_y / double($dbu)}]]
+      $level [$net getName] [llength $loads] [lindex $loads 0 0] [lindex $loads end 0] [$buffer getName] [[$buffer getMaster] getName] \
+      {*}[lmap coordinate [$buffer getOrigin] {expr {$coordinate / double($dbu)}}]]
   }
-  dict for {name neighbour} $neighbour_nets {
-    if { [$neighbour getWire] != "NULL" } { odb::dbWire_destroy [$neighbour getWire] }
-  }
-  puts "CLOSE $level: [dict size $neighbour_nets] nets of the buffers' neighbours routed again"
-  global_connect
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out/close_congestion.rpt
-  detailed_route -output_drc $out/close_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 64
-  set violations 0
-  if { [file exists $out/close_drc.rpt] } {
-    set drc [open $out/close_drc.rpt]
-    set violations [llength [regexp -all -inline {violation type} [read $drc]]]
-    close $drc
-  }
-  puts "ROUTE $level: $violations router violations after the slew buffers"
-  write_db $out/close.odb
-  set buffered_spef $out/close_buffered.spef
-  set ::env(EXTRACT_DB) $out/close.odb
-  set ::env(EXTRACT_SPEF) $buffered_spef
-  exec openroad -exit -no_init -threads [ord::thread_count] -log $out/close_buffered_extract.log flow/tcl/extract.tcl
-  if { ![file exists $buffered_spef] } {
-    error "extraction of $out/close.odb wrote no $buffered_spef"
-  }
-  foreach view_corner $corners {
-    read_spef -corner $view_corner $buffered_spef
-  }
+  route_new_cells slew_buffers
   unset_case_analysis [get_ports scan_enable]
   set slew_left [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_enable]
@@ -382,14 +469,14 @@ foreach view_corner $corners {
   puts [format "TIMING %s close %s setup WNS %.1f ps, hold WNS %.1f ps" $level $view_corner \
     [sta::worst_slack -max -corner $view_corner] [sta::worst_slack -min -corner $view_corner]]
 }
-if { $swapped == 0 && $slew_buffered == 0 } {
+if { $swapped == 0 && $slew_buffered == 0 && $hold_cells == 0 } {
   puts "CLOSE $level: no change"
   # The copy keeps the source's time, which make would read as older than
   # the stage's input list, and the stage would run again on every call.
   file copy -force $out/eco.odb $out/close.odb
   file mtime $out/close.odb [clock seconds]
 } else {
-  puts "CLOSE $level: $swapped cells swapped between LVT and SLVT, $slew_buffered slew buffers"
+  puts "CLOSE $level: $swapped cells swapped between LVT and SLVT, $hold_cells hold delay cells, $slew_buffered slew buffers"
   write_db $out/close.odb
 }
 report_cell_counts close

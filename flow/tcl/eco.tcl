@@ -49,7 +49,9 @@ proc short_input_paths {} {
 }
 
 # ROUTED TIMING AND DESIGN RULES
-# Hold and slew are judged with the scan enable free, as shift mode sees them.
+# Hold and slew are judged with the scan enable free, so that the shift
+# paths into the SI pins count. scan_enable's own paths have no input delay
+# here, and the closing stage judges them.
 # Hold is held to 4 ps, because sign-off read an input port's hold path in
 # the central partition 2.5 ps worse than this session did (R13: -0.37 ps
 # against +2.1 ps).

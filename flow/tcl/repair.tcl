@@ -1,6 +1,9 @@
-# Hold repair runs with the scan enable free, so that shift paths get their
-# delay too, and with the HB delay cells, which the pin-crowding rule bars
-# elsewhere: one of them replaces three or four buffers.
+# Hold repair runs with the scan enable free, so that the shift paths into
+# the SI pins get their delay too, and with the HB delay cells, which the
+# pin-crowding rule bars elsewhere: one of them replaces three or four
+# buffers. The functional constraints give scan_enable no input delay, so
+# its own paths to the SE pins are not timed here. The closing stage times
+# and repairs them.
 proc repair_hold { margin } {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_case_analysis [get_ports scan_enable]
