@@ -41,10 +41,13 @@ proc hold_worst {} {
 
 # NEW CELLS ON THE ROUTED DATABASE
 # A new cell goes into a run of fill cells near its loads, with the run's
-# Vt, and the rest of the run takes fill again. Its nets and the nets of the
-# cells that abut the run are routed again, since those pins get access
-# anew, and the database is extracted again in a session of its own.
-set neighbour_nets [dict create]
+# Vt, two sites in from either end, and the rest of the run takes fill
+# again. A cell placed against a neighbour can take the only access point
+# of the neighbour's pin, and the router then stops with DRT-1231, so the
+# neighbours keep fill beside them, and with it their wires. The new cell's
+# nets are routed and the database is extracted again in a session of its
+# own.
+
 # The run of adjoining fill cells at least width wide, in the rows within
 # 3 um of (x, y), whose left edge is nearest to (x, y): {x_min x_max vt
 # cells row}.
@@ -91,48 +94,43 @@ proc fill_run_near { x y width } {
 }
 
 # Puts a cell of the kind (BUFx12f, HB1xp67, ...) in front of the loads of
-# net, in the run of fill cells at least room wide nearest to (x, y).
-# Returns {cell x_max vt row}, from which refill completes the run.
+# net, in the run of fill cells nearest to (x, y) with room for it and the
+# gaps. Returns {cell x_max vt row}, from which refill completes the run.
 proc place_in_fill { net terms x y kind room name } {
   set block [ord::get_db_block]
-  set run [fill_run_near $x $y $room]
+  set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set run [fill_run_near $x $y [expr {$room + 2 * $gap}]]
   if { $run == {} } { error "no run of fill cells near [$net getName]'s loads for $name" }
   lassign $run x_min x_max vt fills row
   set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$vt]
   if { $master == "NULL" } { error "the library has no ${kind}_ASAP7_75t_$vt" }
   set row_y [[$row getBBox] yMin]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if { [$box yMin] != $row_y || ([$box xMax] != $x_min && [$box xMin] != $x_max) } { continue }
-    foreach term [$inst getITerms] {
-      set neighbour [$term getNet]
-      if { $neighbour != "NULL" && ![$neighbour isSpecial] } { dict set ::neighbour_nets [$neighbour getName] $neighbour }
-    }
-  }
   foreach fill $fills { odb::dbInst_destroy $fill }
+  fill_span $x_min [expr {$x_min + $gap}] $vt $row FILLER_${name}_left
+  set cell_x [expr {$x_min + $gap}]
   set pins [lmap term $terms {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
   insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $pins \
-    -location [list [expr {$x_min / double($::dbu)}] [expr {$row_y / double($::dbu)}]] \
+    -location [list [expr {$cell_x / double($::dbu)}] [expr {$row_y / double($::dbu)}]] \
     -buffer_name $name -net_name ${name}_net
   set cell [[[[lindex $terms 0] getNet] getFirstOutput] getInst]
   $cell setOrient [$row getOrient]
-  $cell setLocation $x_min $row_y
+  $cell setLocation $cell_x $row_y
   $cell setPlacementStatus PLACED
   if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
   return [list $cell $x_max $vt $row]
 }
 
-proc refill { cell x_max vt row } {
+proc fill_span { x_from x_to vt row prefix } {
   set block [ord::get_db_block]
   set row_y [[$row getBBox] yMin]
-  set fill_x [[$cell getBBox] xMax]
+  set fill_x $x_from
   set fill_count 0
-  while { $fill_x < $x_max } {
+  while { $fill_x < $x_to } {
     set fill_master [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
-    if { $fill_x + [$fill_master getWidth] > $x_max } {
+    if { $fill_x + [$fill_master getWidth] > $x_to } {
       set fill_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
     }
-    set fill [odb::dbInst_create $block $fill_master FILLER_[$cell getName]_[incr fill_count]]
+    set fill [odb::dbInst_create $block $fill_master ${prefix}_[incr fill_count]]
     $fill setOrient [$row getOrient]
     $fill setLocation $fill_x $row_y
     $fill setPlacementStatus PLACED
@@ -140,14 +138,13 @@ proc refill { cell x_max vt row } {
   }
 }
 
+proc refill { cell x_max vt row } {
+  fill_span [[$cell getBBox] xMax] $x_max $vt $row FILLER_[$cell getName]
+}
+
 # Routes what place_in_fill left unrouted, writes the database and reads
 # its new extraction.
 proc route_new_cells { label } {
-  dict for {name neighbour} $::neighbour_nets {
-    if { [$neighbour getWire] != "NULL" } { odb::dbWire_destroy [$neighbour getWire] }
-  }
-  puts "CLOSE $::level: [dict size $::neighbour_nets] nets beside the new [string map {_ " "} $label] routed again"
-  set ::neighbour_nets [dict create]
   global_connect
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::out/close_${label}_congestion.rpt
