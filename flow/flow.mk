@@ -9,9 +9,9 @@ DROUTE_END_ITER ?= 64
 # cells only where misses are left after the swaps, 1 reroutes at once, 0
 # keeps the routed database.
 ECO_REPAIR ?= auto
-# Where the rerouting repair runs, touched reroutes the changed nets and their
-# neighbours and all reroutes the whole level on its guides, which the
-# central partition's dense pin rows need.
+# Where the routed ECO or the closing stage adds or moves cells, touched
+# reroutes the changed nets and their neighbours and all reroutes the whole
+# level on its guides, which the central partition's dense pin rows need.
 ECO_REROUTE_ccu_quadrant ?= touched
 ECO_REROUTE_ccu_central ?= all
 ECO_REROUTE_ccu_top ?= touched
@@ -144,9 +144,10 @@ $(eval $(call STAMP,$(1),eco,$(FLOW_OUT)/$(1)/route.odb $(STAGE_COMMON) flow/tcl
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
-$(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/port_registers.tcl flow/tcl/extract.tcl flow/tcl/compare_margin.tcl flow/tcl/close.tcl))
+$(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/port_registers.tcl flow/tcl/extract.tcl flow/tcl/compare_margin.tcl flow/tcl/close.tcl,\
+  settings ECO_REROUTE=$(ECO_REROUTE_$(1))))
 $(FLOW_OUT)/$(1)/close.odb: $(FLOW_OUT)/$(1)/close.inputs
-	CORNERS="$(REPAIR_CORNERS)" $$(call OPENROAD_STAGE,$(1),close)
+	CORNERS="$(REPAIR_CORNERS)" ECO_REROUTE=$(ECO_REROUTE_$(1)) $$(call OPENROAD_STAGE,$(1),close,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/close.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs

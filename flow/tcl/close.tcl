@@ -44,9 +44,9 @@ proc hold_worst {} {
 # Vt, two sites in from either end, and the rest of the run takes fill
 # again. A cell placed against a neighbour can take the only access point
 # of the neighbour's pin, and the router then stops with DRT-1231, so the
-# neighbours keep fill beside them, and with it their wires. The new cell's
-# nets are routed and the database is extracted again in a session of its
-# own.
+# neighbours keep fill beside them. The new cell's nets are routed, with
+# every other net where the level reroutes whole, and the database is
+# extracted again in a session of its own.
 
 # The run of adjoining fill cells at least width wide, in the rows within
 # 3 um of (x, y), whose left edge is nearest to (x, y): {x_min x_max vt
@@ -145,6 +145,20 @@ proc refill { cell x_max vt row } {
 # Routes what place_in_fill left unrouted, writes the database and reads
 # its new extraction.
 proc route_new_cells { label } {
+  # ECO_REROUTE=all routes the whole level again on its guides, as the
+  # routed ECO does. An incremental route of the central partition stops
+  # with DRT-1231: a scan flop's SE pin far from the new cells has no access
+  # point beside the wires routed after it.
+  if { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == "all" } {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "CLOSE $::level: every wire taken out, $destroyed nets routed again on their guides"
+  }
   global_connect
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::out/close_${label}_congestion.rpt
