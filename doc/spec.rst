@@ -1382,9 +1382,11 @@ closing stage on, which gives the port shift mode's minimum delay (zero at
 the register nearest the mean arrival). The closing stage puts an HB delay
 cell of its own in front of every register or clock-gate input still under
 4 ps of hold at SS or FF with at least 100 ps of setup slack, in the run of
-fill nearest to it, routes the changed nets and their neighbours again and
-judges the layout on a new extraction. The spare flops sit late on their
-clock leaves, so their SE pins are the usual candidates.
+fill nearest to it, routes the changed nets again (the whole central
+partition, as its routed ECO does) and judges the layout on a new
+extraction. The spare flops sit late on their clock leaves, so their SE
+pins are the usual candidates. The closing stage does not judge clock
+slew, which its whole reroute of the central partition can move.
 
 Flat timing measures the top's input budgets from the register nearest the
 mean over every register, the partitions' included, and that register is

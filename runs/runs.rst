@@ -433,6 +433,28 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 2,230.3
      - 78.2%
+   * - R22
+     - 0e2695d (through the ECO: 225fe0a)
+     - ccu_quadrant
+     - from an empty build folder on a new machine, routed ECO by swaps alone, closing stage with no change (``spare_18_flop/SE`` +11.9 ps), GDS, whole sign-off run (PASS)
+     - +9.4
+     - 0.0
+     - +11.8 at FF (shift; func +14.5), +32.1 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 7,543.5
+     - 54.1%
+   * - R22
+     - 0e2695d (through the ECO: 225fe0a)
+     - ccu_central
+     - from an empty build folder on a new machine, routed ECO with a whole reroute, closing stage timing ``scan_enable`` (ten SE pins from -19.6 to +1.1 ps) with ten delay cells and a whole reroute, GDS, whole sign-off run (FAIL on one clock pin's slew, 62.9 ps at TT); two closing runs before it stopped with ``DRT-1231``
+     - +36.8
+     - 0.0
+     - +8.2 at FF (shift; func +10.1), +17.4 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 5,160.1
+     - 56.1%
 
 Records:
 
@@ -527,3 +549,10 @@ Records:
   router could not finish, and the closing stage's split of the net with a
   new buffer; the top ends SIGNOFF PASS and ``make signoff`` 18 of 18, with
   the top's layout picture.
+- ``r22_scan_enable_hold.rst``: both partitions rebuilt from an empty
+  build folder; the cause of the central partition's shift hold miss at
+  FF (``scan_enable`` had no input delay wherever the flow repaired or
+  judged hold), the closing stage's delay cells and the router's
+  ``DRT-1231`` stops before its whole reroute; the quadrant PASS, the
+  central partition's hold met and one clock pin's slew missed, with the
+  layout pictures.

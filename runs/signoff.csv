@@ -5,36 +5,36 @@ ccu_central,bench_refill_lines_per_cycle,0.679
 ccu_central,bench_uniform_hit_latency_cycles,6
 ccu_central,bench_workload_window_end_ns,5180
 ccu_central,bench_workload_window_start_ns,3180
-ccu_central,cell_area_um2,5180.27
+ccu_central,cell_area_um2,5160.08
 ccu_central,core_area_um2,30051.1
 ccu_central,die_area_um2,30851.3
 ccu_central,excepted_endpoints,0
 ccu_central,exceptions,1
-ccu_central,hold_slack_ns,0.002979
+ccu_central,hold_slack_ns,0.008154
 ccu_central,period_ns,1
-ccu_central,power_mw,67.8926
-ccu_central,setup_slack_ns,0.015067
+ccu_central,power_mw,67.8792
+ccu_central,setup_slack_ns,0.036816
 ccu_central,synth_cells,30290
 ccu_central,timed_endpoints,33691
-ccu_central,wire_length_um,489820
+ccu_central,wire_length_um,480766
 ccu_quadrant,bench_cycles,5209
 ccu_quadrant,bench_operand_bytes_per_cycle,512
 ccu_quadrant,bench_refill_lines_per_cycle,0.679
 ccu_quadrant,bench_uniform_hit_latency_cycles,6
 ccu_quadrant,bench_workload_window_end_ns,5180
 ccu_quadrant,bench_workload_window_start_ns,3180
-ccu_quadrant,cell_area_um2,7545.53
+ccu_quadrant,cell_area_um2,7543.49
 ccu_quadrant,core_area_um2,19959.4
 ccu_quadrant,die_area_um2,20612.6
 ccu_quadrant,excepted_endpoints,0
 ccu_quadrant,exceptions,1
-ccu_quadrant,hold_slack_ns,0.013548
+ccu_quadrant,hold_slack_ns,0.011823
 ccu_quadrant,period_ns,1
-ccu_quadrant,power_mw,39.2302
-ccu_quadrant,setup_slack_ns,0.002731
+ccu_quadrant,power_mw,39.2212
+ccu_quadrant,setup_slack_ns,0.009386
 ccu_quadrant,synth_cells,40821
 ccu_quadrant,timed_endpoints,39497
-ccu_quadrant,wire_length_um,475398
+ccu_quadrant,wire_length_um,475396
 ccu_top,bench_cycles,5209
 ccu_top,bench_operand_bytes_per_cycle,512
 ccu_top,bench_refill_lines_per_cycle,0.679
