@@ -33,7 +33,7 @@ give `scan_enable` no input delay, so no stage before sign-off timed its paths t
 The closing stage now gives the port shift mode's minimum delay and puts a delay cell of its
 own in front of each input under 4 ps of hold (225fe0a). On the R22 central partition it placed
 ten, for SE pins from -19.6 to +1.1 ps, and shift hold at FF is now +8.2 ps. The incremental
-route after them stopped twice with `DRT-1231` on a pin that no change touched, so the closing
+route after them stopped three times with `DRT-1231` on a pin that no change touched, so the closing
 stage routes the whole partition again on its guides, as its routed ECO does (0e2695d). That
 reroute left the clock slew miss above on a port register 57 um from its leaf buffer. The
 closing stage does not judge clock slew, and a split of that leaf needs one more whole reroute.
