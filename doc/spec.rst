@@ -1362,11 +1362,10 @@ keeps its wire delay at FF while the cell-bound paths that set the mean get
 faster, so such a register can pass at SS and miss at FF. A late port
 register more than 15 µm from its leaf buffer moves instead to a sibling leaf
 within 15 µm whose registers arrive earlier. A whole reroute moves clock
-wires too, so a closing stage after the ECO measures the routed port
-registers again, as the port budgets do, and gives the nearest LVT buffer on
-the clock path of one more than 48 ps late its SLVT twin, where setup and hold
-allow. The same stage swaps LVT cells on data paths under 2 ps of setup at
-SS. Both swaps keep every wire. On the top, a partition
+wires too, so the closing stage measures the routed port registers again,
+as the port budgets do, and gives the nearest LVT buffer on the clock path
+of one more than 48 ps late its SLVT twin, where setup and hold allow. On
+the top, a partition
 or far group that comes out later than its registers by more than half a
 delay stage loses delay buffers from its own chain.
 
@@ -1379,14 +1378,33 @@ Hold is repaired and judged on the functional constraints with
 stage. Those constraints give ``scan_enable`` no input delay, so its own
 paths to the SE pins and the clock-gate test pins are timed only from the
 closing stage on, which gives the port shift mode's minimum delay (zero at
-the register nearest the mean arrival). The closing stage puts an HB delay
-cell of its own in front of every register or clock-gate input still under
-4 ps of hold at SS or FF with at least 100 ps of setup slack, in the run of
-fill nearest to it, routes the changed nets again (the whole central
-partition, as its routed ECO does) and judges the layout on a new
-extraction. The spare flops sit late on their clock leaves, so their SE
-pins are the usual candidates. The closing stage does not judge clock
-slew, which its whole reroute of the central partition can move.
+the register nearest the mean arrival). The spare flops sit late on their
+clock leaves, so their SE pins are the usual candidates for repair there.
+
+The closing stage is the last stage that changes a level's routing, so it
+judges after each of its reroutes every item that a new wire can move:
+setup at SS, hold at SS, TT and FF with ``scan_enable`` free, data slew and
+capacitance, the registers' clock-pin slew at TT and the port registers'
+offsets from the mean. It works in rounds. A round first makes the swaps
+that keep every wire (SLVT twins on data paths under 2 ps of setup, on the
+drivers of nets over the slew limit, on the leaf buffer of a slow clock pin
+and on the clock path of a late port register), each kept only where setup
+and hold stay met. It then puts in cells for what is left:
+
+- an HB delay cell in front of each register or clock-gate input under 4 ps
+  of hold at any corner with at least 100 ps of setup slack,
+- a BUFx8 that takes the sinks of a leaf with a register clock pin over
+  58 ps at TT (2 ps under the limit) that lie more than 15 µm from the leaf
+  buffer, fed from the leaf buffer's own input so that the sinks keep their
+  number of stages,
+- a BUFx12f in front of the loads of a net still over the data slew limit
+  that are over 80% of it.
+
+Each new cell goes into the run of fill nearest to its loads. The cells of a
+round are routed together (the whole level on its guides in the central
+partition, as its routed ECO does; only the changed nets elsewhere), and the
+next round judges a new extraction. After three routed rounds the stage
+stops with what its last judgement reads.
 
 Flat timing measures the top's input budgets from the register nearest the
 mean over every register, the partitions' included, and that register is

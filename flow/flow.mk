@@ -64,8 +64,10 @@ STAGE_COMMON := flow/tcl/setup.tcl
 .PHONY: flow-clean flow-always
 flow-always:
 
-# Stages that repair hold see the slow and the fast corner at once.
+# Stages that repair hold see the slow and the fast corner at once. The
+# closing stage sees TT too, the corner of the clock-pin slew limit.
 REPAIR_CORNERS := ss ff
+CLOSE_CORNERS := ss tt ff
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so
@@ -145,9 +147,9 @@ $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.inputs
 	CORNERS="$(REPAIR_CORNERS)" DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_REROUTE=$(ECO_REROUTE_$(1)) ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN_$(1)) $$(call OPENROAD_STAGE,$(1),eco,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),close,$(FLOW_OUT)/$(1)/eco.odb $(STAGE_COMMON) flow/tcl/port_registers.tcl flow/tcl/extract.tcl flow/tcl/compare_margin.tcl flow/tcl/close.tcl,\
-  settings ECO_REROUTE=$(ECO_REROUTE_$(1))))
+  settings CORNERS=$(CLOSE_CORNERS) ECO_REROUTE=$(ECO_REROUTE_$(1))))
 $(FLOW_OUT)/$(1)/close.odb: $(FLOW_OUT)/$(1)/close.inputs
-	CORNERS="$(REPAIR_CORNERS)" ECO_REROUTE=$(ECO_REROUTE_$(1)) $$(call OPENROAD_STAGE,$(1),close,,$(ROUTE_THREADS))
+	CORNERS="$(CLOSE_CORNERS)" ECO_REROUTE=$(ECO_REROUTE_$(1)) $$(call OPENROAD_STAGE,$(1),close,,$(ROUTE_THREADS))
 
 $(eval $(call STAMP,$(1),final,$(FLOW_OUT)/$(1)/close.odb $(STAGE_COMMON) flow/tcl/final.tcl))
 $(FLOW_OUT)/$(1)/final.odb: $(FLOW_OUT)/$(1)/final.inputs
