@@ -97,10 +97,13 @@ The slow pin is the fill-request port register, 57 um west of its leaf
 buffer ``clkbuf_leaf_18_clk_regs`` (a BUFx8 that is SLVT already); the
 other ten sinks of that leaf read 44 to 45 ps at SS, and this one 71.3 ps,
 so the wire sets it. The routed ECO judges clock slew (70 ps at SS) and
-splits far sinks off a slow leaf, but the closing stage does not, and its
-whole reroute lengthened this wire after the ECO had judged it. A split
-needs one more whole reroute of the partition, about an hour, and was not
-run. The miss stands in ``signoff/pending``.
+splits far sinks off a slow leaf, but only before its own whole reroute,
+and the closing stage does not judge it. This record first put the long
+wire down to the closing stage's reroute. Read again in R23, the ECO's own
+database already had this pin at 72.6 ps at SS and 64.1 ps at TT, and the
+ECO's log counts two slow leaves after its reroute, which it left as they
+were. A split needs one more whole reroute of the partition, about an
+hour, and was not run. The miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

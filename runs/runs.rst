@@ -455,6 +455,39 @@ without macros; utilization is cells and macros over the core, fill aside.
      - 0 (router, DRC deck clean)
      - 5,160.1
      - 56.1%
+   * - R23
+     - 3593a1c (sign-off at bbc04a5)
+     - ccu_quadrant
+     - closing stage in rounds on the R22 ECO database, no change; whole sign-off run from a clean clone (PASS)
+     - +9.4
+     - 0.0
+     - +11.8 at FF (shift; func +14.5), +32.1 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 7,543.5
+     - 54.1%
+   * - R23
+     - 3593a1c (sign-off at bbc04a5)
+     - ccu_central
+     - closing stage in rounds on the R22 ECO database: ten delay cells and a clock buffer for the slow leaf, one whole reroute, judged clean; whole sign-off run from a clean clone (PASS, clock slew 49.6 ps)
+     - +30.4
+     - 0.0
+     - +8.4 at FF (shift; func +10.4), +16.9 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 5,160.3
+     - 56.2%
+   * - R23
+     - bbc04a5
+     - ccu_top
+     - built from its floorplan on the R23 partition views inside ``make signoff`` from a clean clone: routed ECO with two cells, closing stage with no change, whole sign-off run (PASS); flat timing and the scan flush pass; ``make signoff`` 18 of 18
+     - +33.3
+     - 0.0
+     - +6.9 at FF (func and shift), +12.0 at SS
+     - 0 congested tiles after global routing
+     - 0 (router, DRC deck clean)
+     - 2,285.3
+     - 78.3%
 
 Records:
 
@@ -556,3 +589,8 @@ Records:
   ``DRT-1231`` stops before its whole reroute; the quadrant PASS, the
   central partition's hold met and one clock pin's slew missed, with the
   layout pictures.
+- ``r23_closing_rounds.rst``: the slow clock leaf traced to the routed
+  ECO's own reroute, the closing stage judging every item after each of
+  its reroutes in up to three rounds, clock-pin slew at TT among them; both
+  partitions SIGNOFF PASS, the top built on their views and ``make
+  signoff`` from a clean clone, with the layout pictures.

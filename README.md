@@ -9,66 +9,55 @@ port from the L2 crossbar. The top level decodes configuration packets, runs the
 sequencer and registers the links between partitions. It is built in ASAP7 for 1.0 GHz, from
 hand-written SystemVerilog, with OpenROAD-flow-scripts for synthesis and our own Tcl stages after it.
 
-![Routed top level](runs/images/ccu_top_r21.png)
+![Routed top level](runs/images/ccu_top_r23.png)
 
-The routed top level (run R21 in `runs/`): the four quadrant partitions in the corners, the
+The routed top level (run R23 in `runs/`): the four quadrant partitions in the corners, the
 central partition between them, the top's configuration and fill logic in the west strip, and
 the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The design is **not signed off**. Both partitions were rebuilt from an empty build folder in
-run R22 (`runs/r22_scan_enable_hold.rst`, closing stage and after at 0e2695d). The quadrant
-ends **SIGNOFF PASS** (27 passed). The central partition meets every timing item, but fails
-the clock slew limit on one pin (62.9 ps at TT against 60 ps, a row in `signoff/pending`), so
-its run ends SIGNOFF FAIL. The top was not rebuilt on the R22 partitions: its figures below
-are R21's (`runs/r21_slew_buffer.rst`, at 9ff19bf, on the R20 partitions), where every level
-passed and `make signoff` passed 18 of 18 items. `make signoff` has not run end to end on the
-current scripts. Revision B is not built. The RTL is frozen (see below); three changes since
-the freeze have their reasons in the table there.
+The base revision passes sign-off: one `make signoff` (run R23, `runs/r23_closing_rounds.rst`)
+from a clean clone of bbc04a5 ended **SIGNOFF PASS** at every level (quadrant 27 passed,
+central 27, top 29) and passed every own script, 18 of 18 items. That call reused the build
+folder: the partitions' stages up to the routed ECO come from run R22, built from an empty build
+folder on scripts of the same content, their closing stage onward ran at 3593a1c, and the top
+was built from its floorplan inside the call. A `make signoff` from an empty build folder has not
+run on these scripts. Revision B is not built, so `make signoff` builds no ECO yet and the design
+as specified, both revisions, is not signed off. The RTL is frozen (see below); three changes
+since the freeze have their reasons in the table there. Commits after bbc04a5 change documents
+and run records only.
 
-A `make signoff` from a clean checkout of e14b95d ended with the central partition's hold in
-shift mode at FF at -5.3 ps (`scan_enable` to `spare_7_flop/SE`). The functional constraints
-give `scan_enable` no input delay, so no stage before sign-off timed its paths to the SE pins.
-The closing stage now gives the port shift mode's minimum delay and puts a delay cell of its
-own in front of each input under 4 ps of hold (225fe0a). On the R22 central partition it placed
-ten, for SE pins from -19.6 to +1.1 ps, and shift hold at FF is now +8.2 ps. The incremental
-route after them stopped three times with `DRT-1231` on a pin that no change touched, so the closing
-stage routes the whole partition again on its guides, as its routed ECO does (0e2695d). That
-reroute left the clock slew miss above on a port register 57 um from its leaf buffer. The
-closing stage does not judge clock slew, and a split of that leaf needs one more whole reroute.
-
-- Partitions (R22): `make eco-LEVEL` (`FLOW_THREADS=4`, `ROUTE_THREADS` 8) from an empty build
-  folder, then `make gds-LEVEL` and `make abstract-LEVEL` at 0e2695d, and `signoff run
-  --record` on each, which wrote their rows of `runs/signoff.csv`.
-- Top (R21): `make gds-ccu_top` (`ROUTE_THREADS=7`, `FLOW_THREADS=4`) and `make signoff
-  SIGNOFF_RECORD=1` (`THREADS=4`) at 9ff19bf, on the R20 partitions.
+- Partitions: `make eco-LEVEL` (`FLOW_THREADS=4`, `ROUTE_THREADS` 8) from an empty build folder
+  (R22), then `make gds-LEVEL abstract-LEVEL` at 3593a1c (R23).
+- Top and sign-off: `make signoff SIGNOFF_RECORD=1` (`THREADS=4`) from a clean clone of
+  bbc04a5, which wrote `runs/signoff.csv` (R23).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +9.4 ps (R22; TT +248.4, FF +320.2); central +36.8 ps (R22; TT +261.0, FF +324.8); top +40.9 ps (R21; TT +148.0, FF +203.0) | R22, R21 sign-off |
-| Hold at FF | 8 ps uncertainty | quadrant +14.5 ps at FF, +29.8 at TT, +32.1 at SS (R22); central +10.1 ps at FF, +18.6 at TT, +17.4 at SS (R22; R19 -45.6 ps at FF, miss); top +11.4 ps at FF, +19.3 at TT, +16.0 at SS (R21) | R22, R21 sign-off |
-| Flat timing across the hierarchy | same limits | func setup +2.7 ps at SS (inside the quadrants), hold +16.0 ps at SS and +7.5 ps at FF; shift setup +6,768.4 ps at SS (R21 netlists, on the R20 partitions; not run on R22; R16 -22.8 ps, miss) | R21 |
-| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (R22: quadrant shift setup +7,306.7 ps and hold +11.8 ps at FF over all 7,203 scan flops; central +7,156.5 ps and +8.2 ps at FF, both worst at a spare flop's SE; a clean build of e14b95d -5.3 ps at FF, miss; top +6,814.5 ps at SS, R21) | R22, R21 sign-off |
+| Setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | quadrant +9.4 ps (TT +248.4, FF +320.2); central +30.4 ps (TT +271.1, FF +324.2); top +33.3 ps (TT +121.2, FF +166.6) | R23 sign-off |
+| Hold at FF | 8 ps uncertainty | quadrant +14.5 ps at FF, +29.8 at TT, +32.1 at SS; central +10.4 ps at FF, +19.0 at TT, +16.9 at SS (R19 -45.6 ps at FF, miss); top +6.9 ps at FF, +16.6 at TT, +12.0 at SS | R23 sign-off |
+| Flat timing across the hierarchy | same limits | func setup +9.3 ps at SS, hold +12.0 ps at SS and +6.8 ps at FF; shift setup +6,760.0 ps at SS, hold +6.8 ps at FF (R16 -22.8 ps, miss) | R23 |
+| Modes | func and shift | both timed at SS, TT and FF at every level; shift mode leaves `scan_enable` free and times it against its 2,000 ps budget (quadrant shift setup +7,306.7 ps and hold +11.8 ps at FF over all 7,203 scan flops, worst at a spare flop's SE; central +7,152.4 ps and +8.4 ps at FF, worst at a queue flop's SE; top +6,804.0 ps at SS and +6.9 ps at FF; a clean build of e14b95d -5.3 ps at FF, miss) | R23 sign-off |
 | Port budgets | requests 400 ps in, operands 450 ps out, configuration 500/550 ps, fill 550/550 ps | in the SDCs; sign-off's sdc check passes at every level | sign-off, CI |
-| DRC and antenna | clean | no judged marker at any level in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, R22; top 303 of 1512, R21; R19 35 and 52 M2.S.6 markers at the partitions' special-wire stubs, miss); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R22, R21 sign-off |
-| Vt mix | SLVT at most 35% of cells | quadrant 1.65% (R22), central 0.42% (R22), top 0.99% of cells after routing (R21) | R22, R21 |
+| DRC and antenna | clean | no judged marker at any level in the windows the deck ran on (quadrant 47 of 231, central 65 of 325, top 303 of 1512; R19 35 and 52 M2.S.6 markers at the partitions' special-wire stubs, miss); router's rules clean and LVS passing at every level; antenna not judged by sign-off, since the ASAP7 kit has no antenna rules | R23 sign-off |
+| Vt mix | SLVT at most 35% of cells | quadrant 1.65%, central 0.43%, top 0.90% of cells after routing | R23 |
 | Partition outlines | 2:1 from 46% (quadrant) and 52% (central) | quadrant 203.040 x 101.520 um from 46.4%; central 248.400 x 124.200 um from 52.3%; die 416.016 x 356.400 um | R04 |
-| Utilization after routing | none set | quadrant 54.1% (R22), central 56.1% (R22), top 78.2% of the core (cells and macros, fill aside; R21) | R22, R21 |
+| Utilization after routing | none set | quadrant 54.1%, central 56.2%, top 78.3% of the core (cells and macros, fill aside) | R23 |
 | Channels | at most 10 um | 9.936, 9.616 and 9.544 um | R05 |
 | Pin edges | quadrants 0, 1 north, 2, 3 south; fill and configuration west | checked by the floorplan check at every level | R04, CI |
 | Routing layers | partitions M2 to M6; top to M7 with every third M7 track reserved; M8, M9 power | partitions M2 to M6; top M2 to M7, the reservation obstructed and no routed shape within spacing of a reserved track | R04, R11 |
-| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78% (R22), central 1.02% (R22) of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array (R21) | R22, R21 sign-off |
+| Static IR drop | 1.5% per partition + 1.0% top, per rail | quadrant 0.78%, central 1.02% of the worst rail; top 0.90% (VDD) and 0.76% (VSS), passing the 1% share, fed at the assumed bump array | R23 sign-off |
 | Uniform L0 hit latency | at most 6 cycles | 6 | bench |
 | Operand throughput | 512 bytes per cycle | 512 | bench |
-| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um (R22); central 0.97%, 18.4 um (R22); top 3.66%, 19.0 um (R21) | R22, R21 |
-| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600 (R22), top 2,592 of 2,592 (R21), with each gate output routed to the next kit member's input | R22, R21 |
-| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +101.6 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (R22, `scripts/run_compare_margin.sh`) | R22 |
-| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 38.6 ps at SS and 47.6 ps (R22); central 45.6 ps at SS and 62.9 ps at one port register, **miss** (R22; R20 49.0 ps); top 27.3 ps at FF and 36.4 ps (R21) | R22, R21 sign-off |
-| Data slew | at most 0.32 ns at every pin | quadrant worst 0.2945 ns at SS, 0.3057 at FF (R22); central 0.302 ns at SS, 0.2583 at FF (R22); top 0.271 ns at SS, 0.1931 at TT, 0.1758 at FF (R21; R20 0.3275 ns at FF, miss) | R22, R21 sign-off |
-| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,833 scan flops on exactly one chain, on the R21 netlists (not run on R22) | R21 |
-| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,241 / 38,375 placed with taps and repair, R22); top 4,884 logic cells, 18,574 placed (R21) | R22, R21 |
-| Power (workload, TT) | none set | quadrant 39.2 mW (R22), central 67.9 mW (R22), top 233.7 mW for the whole CCU (R21) | R22, R21 sign-off |
+| Spare cells | at most 4% of cell area, a kit within 20 um of every cell | quadrant 0.52%, 17.3 um; central 0.97%, 18.4 um; top 3.79%, 18.9 um | R23 |
+| Spare pins on M2 | every kit pin brought up through V1 to M2 in the base | quadrant 1,248 of 1,248 kit pins, central 1,600 of 1,600, top 2,752 of 2,752, with each gate output routed to the next kit member's input | R23 |
+| L1 compare path | at least 50 ps of setup slack at SS, for revision B's change 1 | +101.3 ps at SS over the 96 endpoints reached from the four L1 tag macros, worst at a clock gate's enable (`scripts/run_compare_margin.sh`) | R23 |
+| Clock | skew at port registers at most 50 ps, clock slew at most 60 ps | quadrant 38.6 ps at SS and 47.6 ps; central 45.5 ps at SS and 49.6 ps (R22 62.9 ps at one port register, miss); top 27.9 ps at SS and 40.5 ps | R23 sign-off |
+| Data slew | at most 0.32 ns at every pin | quadrant worst 0.2945 ns at SS, 0.3057 at FF; central 0.3003 ns at SS, 0.293 at FF; top 0.2904 ns at SS, 0.2348 at TT, 0.2327 at FF (R20 0.3275 ns at FF, miss) | R23 sign-off |
+| Scan | 44 chains flushed on the routed netlists | 44 of 44, each of the 36,838 scan flops on exactly one chain | R23 |
+| Size (estimate) | 23,000 / 19,500 / 10,000 cells | 35,618 / 24,274 logic cells (sign-off's count, buffers and ties aside; 53,241 / 38,376 placed with taps and repair); top 4,884 logic cells, 19,072 placed | R23 |
+| Power (workload, TT) | none set | quadrant 39.2 mW, central 67.9 mW, top 233.9 mW for the whole CCU | R23 sign-off |
 | Bench on RTL | every run passes | 15 of 15 items at every level's run (12 runs, `contended_set` among them) | CI, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass at every level | CI |
 | Coverage | 90% of lines and branches | passes at every level | CI |
@@ -81,24 +70,28 @@ Closed:
 - RTL of all three levels; the bench passes every run on it, mutants and coverage pass.
 - Constraints by level and mode; sign-off's early check passes at every level.
 - Scan: 8 chains per partition and 4 at the top (`scan_in[43:0]`, `scan_out[43:0]`), spare flops
-  on chains; the shift flush passes on all 44 chains of the routed netlists (R21).
-- The quadrant partition: **SIGNOFF PASS** (R22, rebuilt from an empty build folder: 27
-  passed, setup +9.4 ps at SS, hold +11.8 ps at FF in shift), and its own layout checks pass.
-- The central partition's hold in shift mode at FF (a clean build of e14b95d: -5.3 ps,
-  `scan_enable` to `spare_7_flop/SE`): the closing stage times `scan_enable`'s own paths with
-  shift mode's minimum delay and puts a delay cell in front of each input under 4 ps (225fe0a),
-  and routes the whole partition again (0e2695d); in R22 sign-off reads +8.2 ps, and every
-  timing item of the partition passes.
+  on chains; the shift flush passes on all 44 chains of the routed netlists (R23).
+- Every level: **SIGNOFF PASS** in one `make signoff` from a clean clone (R23, 18 of 18
+  items): quadrant 27 passed, central 27, top 29, with flat timing, the scan flush, the L1
+  compare margin and every own check and fault script passing.
+- The closing stage, the last stage that changes a level's routing, judges after each of its
+  reroutes every item that a new wire can move (setup, hold at every corner with `scan_enable`
+  free, data slew and capacitance, register clock-pin slew at TT, port-register offsets) and
+  repairs in up to three routed rounds (3593a1c). The central partition's clock slew is 49.6 ps
+  (R23; R22 62.9 ps at one port register, miss).
+- The central partition's hold in shift mode at FF: the closing stage times `scan_enable`'s own
+  paths with shift mode's minimum delay and puts a delay cell in front of each input under 4 ps
+  (225fe0a); R23 reads +8.4 ps (a clean build of e14b95d read -5.3 ps).
 - Spare kit pins on M2: every kit gate's output is routed to a tied input of the next kit member
   (1dffa84), so every kit pin reaches M2 through a V1 cut at every level (R20), and the DRC
   deck is clean there. The spare check fails a kit pin without a cut; its faults fail it.
 - The central partition's hold after its routed ECO: the ECO's clock split now measures and
   places at the pins (1dffa84). In R19 it had moved an L1 data macro's clock pin onto a buffer
   100 um away, 136 ps later at FF; in R20 the whole reroute kept hold at +12.4 ps at FF.
-- The L1 compare path keeps +101.6 ps of setup slack at SS for revision B's change 1, measured
-  by `scripts/run_compare_margin.sh` on the R22 sign-off netlist and parasitics (96 endpoints of
+- The L1 compare path keeps +101.3 ps of setup slack at SS for revision B's change 1, measured
+  by `scripts/run_compare_margin.sh` on the R23 sign-off netlist and parasitics (96 endpoints of
   the four tag macros); the flow holds those endpoints to 50 ps (71787ca), and the check fails
-  on 30-times parasitics (-8,043.9 ps on R20's).
+  on 30-times parasitics (-7,947.5 ps on R23's).
 - The L1 livelock of a set wanted by more lines than it has ways (5133422): the bench's
   `contended_set` run, which fails on the earlier RTL, passes at every level's run, and the
   specification states the owed retry and the batch order.
@@ -108,20 +101,18 @@ Closed:
 - The interface and specification points on the top's two L1 banks, ignored packets, PRELOAD
   of count 0, when memory under a slot may change, late passes, STATUS bits 6:4 and the L1
   round trip (9 cycles), and what `make signoff` builds now (d71cc89).
-- The top on the R20 partitions: **SIGNOFF PASS** (R21: 29 passed; setup +40.9 ps at SS, hold
-  +11.4 ps at FF, port-register skew 27.3 ps, worst data slew 0.1758 ns at FF, shift timing of
-  `scan_enable`), its levels check reads both partitions' passing R20 runs, and its own layout
-  and floorplan checks pass. It has not been built on the R22 partitions.
+- The top on the R23 partitions: **SIGNOFF PASS** (R23: 29 passed; setup +33.3 ps at SS, hold
+  +6.9 ps at FF, port-register skew 27.9 ps, worst data slew 0.2904 ns at SS, shift timing of
+  `scan_enable`), its levels check reads both partitions' passing runs, and its own layout
+  and floorplan checks pass.
 - The top's slew after the routed ECO's kit-reach move (R20: 0.3275 ns at FF on two loads of one
   net): the closing stage splits a net still over the limit with a new buffer where its route
   reaches the loads, reroutes it and judges it again (9ff19bf); in R21 that net's worst pin is
   0.1168 ns at SS and FF.
-- Flat timing across the hierarchy on the R21 netlists (func setup +2.7 ps at SS, hold +16.0 ps
-  at SS and +7.5 ps at FF; shift passes; R16 -22.8 ps), after the fill request FIFO let
+- Flat timing across the hierarchy on the R23 netlists (func setup +9.3 ps at SS, hold +12.0 ps
+  at SS and +6.8 ps at FF; shift passes; R16 -22.8 ps), after the fill request FIFO let
   `fill_req_ready` select at the flops (ae3b5a0, proven equivalent) and the routed ECO's swaps
   took the input paths under 40 ps (c8fcff8).
-- `make signoff` end to end on the scripts of 9ff19bf, with the R20 build folder (R21): 18 of 18
-  items pass.
 - Hold repair moved to the tree stage: the central partition's global routing takes about 10
   minutes (R20; R12: about two hours).
 - The top's supply: the static drop passes sign-off's 1% with the M8 feed bars over the
@@ -143,18 +134,13 @@ Closed:
 
 Open:
 
-- The central partition fails sign-off's clock slew limit on one pin in R22: 62.9 ps at TT
-  against 60 ps, at the fill-request port register `u_fill_request.fill_req_valid`, 57 um from
-  its leaf buffer (SLVT already). The closing stage's whole reroute lengthened that wire after
-  the routed ECO had judged clock slew, and the closing stage does not judge it. A split of the
-  leaf needs one more whole reroute of the partition (about an hour) and was not run. It is a
-  row in `signoff/pending`.
-- The top has not been built on the R22 partitions, and `make signoff` has not run end to end
-  on the current scripts: flat timing and the scan flush last ran on the R21 netlists.
 - Hold repair before the closing stage does not time `scan_enable`'s own paths, since the
   functional constraints give the port no input delay; the closing stage repairs them on the
-  routed database, and on the central partition that costs a whole reroute (3,744 s for the
-  closing stage in R22).
+  routed database, and on the central partition that costs a whole reroute (3,762 s for the
+  closing stage in R23).
+- The routed ECO judges clock slew at SS against 70 ps, a loose stand-in for the 60 ps limit at
+  TT (a pin read 72.6 ps at SS and 64.1 ps at TT in R22), and leaves what its own reroute makes
+  to the closing stage, which judges at TT and needs a routed round to repair it.
 - Two builds of the central partition from the same scripts are not the same layout: R22's
   closing stage read -19.6 ps on `spare_7_flop/SE`, where the sign-off run of a clean build of
   e14b95d read -5.3 ps, while R22's quadrant came out within 0.03% of R20's in cell area and
@@ -171,9 +157,9 @@ Open:
   partition (3,075 congested tiles). On the final views the same stage put in 199 cells and
   went through. The cause of the difference was not studied (R18).
 - `make signoff` takes about 6.5 hours from an empty build folder (R18, in two calls), most of
-  it in the partitions' detailed routing and the central partition's whole reroute; R20, from
-  the partitions' global routing, took about 6 hours 5 minutes. The central partition's closing
-  stage now adds a second whole reroute where it puts in delay cells (3,744 s in R22).
+  it in the partitions' detailed routing and the central partition's whole reroutes; it has not
+  run from an empty build folder on the current scripts. R23's call, with the partitions built,
+  took about two hours, most of it in the top's build (3,940 s) and its sign-off run (3,262 s).
 - Sizes are well above the plan's estimates (R01); the outlines were made from the measured area.
 - The refill rate measured by the bench is 0.68 lines per cycle for the whole CCU; the quadrant
   works through one missing line of a late load at a time.
@@ -260,13 +246,15 @@ pins, to repair setup, slew and late port registers without rerouting. Where mis
 after the swaps (hold, slew, a late port register, a cell beyond a spare kit's reach), it adds or
 moves cells and reroutes their nets and those of the cells beside them, with the old fillers put
 back (`auto`, the default). `swap` stops after the swaps, `1` goes to the rerouting repair at
-once, and `0` keeps the routed database. The closing stage after it times `scan_enable` with
-shift mode's minimum delay and puts an HB delay cell in front of each register or clock-gate
-input under 4 ps of hold, swaps LVT cells on the data paths of endpoints under 2 ps to SLVT,
-swaps the drivers of nets over the slew limit, and splits a net still over the limit with a new
-buffer. A new cell goes into the fill nearest its loads; the stage then reroutes (the whole
-level where `ECO_REROUTE` is `all`, as for the central partition) and judges the database
-again on a new extraction.
+once, and `0` keeps the routed database. The closing stage after it is the last stage that
+changes the routing. It loads SS, TT and FF, times `scan_enable` with shift mode's minimum
+delay, and works in up to three routed rounds: each makes the wire-keeping Vt swaps (setup,
+slew drivers, slow clock leaves, late port registers), judges setup, hold, data slew and
+capacitance, register clock-pin slew at TT and the port registers, and puts in cells for what
+is left (an HB delay cell for hold, a clock buffer for a slow leaf's far sinks, a buffer for
+data slew) in the fill nearest their loads. A round's cells are routed together (the whole
+level where `ECO_REROUTE` is `all`, as for the central partition), and the next round judges
+a new extraction.
 
 `flow/retired/spare_stubs.tcl` drew the spare kits' output stubs on the routed databases of R19
 and earlier; the layout no longer needs it, since each kit output is now routed to the next kit
