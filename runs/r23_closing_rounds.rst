@@ -235,6 +235,10 @@ The summary of the second call, from a clean clone of bbc04a5::
    PASS signoff/ccu_top              SIGNOFF PASS ccu_top: 29 passed; ... 3262 s
    18 passed, 0 failed
 
+The fill port's equivalence proof, which ``make signoff`` does not run,
+was run again on the same clone: 451 of 451 points proven, and with
+``--fault`` 148 left unproven, as it must.
+
 Not run
 =======
 
