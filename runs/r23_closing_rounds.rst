@@ -235,6 +235,16 @@ The summary of the second call, from a clean clone of bbc04a5::
    PASS signoff/ccu_top              SIGNOFF PASS ccu_top: 29 passed; ... 3262 s
    18 passed, 0 failed
 
+A second call, ``make signoff`` without ``SIGNOFF_RECORD`` from a clean clone
+of 02fba86 (which adds only run records and the README to bbc04a5), found
+every level built, ran every sign-off run and own check again and ended
+``18 passed, 0 failed``. Without ``--record``, each level's record check
+compares its figures with ``runs/signoff.csv`` and passes::
+
+   PASS signoff/ccu_quadrant         SIGNOFF PASS ccu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, 1128 s
+   PASS signoff/ccu_central          SIGNOFF PASS ccu_central: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, 775 s
+   PASS signoff/ccu_top              SIGNOFF PASS ccu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults, 2613 s
+
 The fill port's equivalence proof, which ``make signoff`` does not run,
 was run again on the same clone: 451 of 451 points proven, and with
 ``--fault`` 148 left unproven, as it must.
@@ -242,7 +252,7 @@ was run again on the same clone: 451 of 451 points proven, and with
 Not run
 =======
 
-The call reused the build folder: every partition stage up to the routed
+Both calls reused the build folder: every partition stage up to the routed
 ECO is R22's, built from an empty folder on scripts whose content the
 stages' input lists show to be the same as bbc04a5's, and the closing
 stage onward is this run's. A ``make signoff`` from an empty build folder

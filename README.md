@@ -17,10 +17,11 @@ the port buffers in the strips along the north and south edges.
 
 ## Status
 
-The base revision passes sign-off: one `make signoff` (run R23, `runs/r23_closing_rounds.rst`)
+The base revision passes sign-off: `make signoff` (run R23, `runs/r23_closing_rounds.rst`)
 from a clean clone of bbc04a5 ended **SIGNOFF PASS** at every level (quadrant 27 passed,
-central 27, top 29) and passed every own script, 18 of 18 items. That call reused the build
-folder: the partitions' stages up to the routed ECO come from run R22, built from an empty build
+central 27, top 29) and passed every own script, 18 of 18 items, and a second call from a clean
+clone of 02fba86 gave the same, with sign-off's record check comparing every level's figures
+with `runs/signoff.csv` (28, 28 and 30 passed). Both calls reused the build folder: the partitions' stages up to the routed ECO come from run R22, built from an empty build
 folder on scripts of the same content, their closing stage onward ran at 3593a1c, and the top
 was built from its floorplan inside the call. A `make signoff` from an empty build folder has not
 run on these scripts. Revision B is not built, so `make signoff` builds no ECO yet and the design
